@@ -320,7 +320,7 @@ one idle byte between packets.
      - Response
    * - 0
      - Bit 7 = 0, bits 6:4 = operation, bits 3:0 = hop count
-     - Bit 7 = 1, bits 6:4 = status, bits 3:0 = node number
+     - Bit 7 = 1, bits 6:4 = status, bits 3:0 = 0
    * - 1
      - Tag
      - Tag of the request
@@ -347,6 +347,8 @@ a time-out of its own (at least 64 ``ring_clk`` cycles).
 
 Tags
 ~~~~
+
+The master matches a response to its request by the tag.
 
 Each node's core side keeps the tag and response of the last request it
 executed, with a valid bit that a core reset clears. A request whose tag
