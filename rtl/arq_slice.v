@@ -1,7 +1,5 @@
 // Receive slice: CRC, slot store, windows, pointer table, reassembly and its ring node.
-module arq_slice #(
-    parameter FLOWS_PER_SLICE = 4
-) (
+module arq_slice (
     input  wire        clk,
     input  wire        ring_clk,
     input  wire        rst_n,
@@ -48,5 +46,7 @@ module arq_slice #(
     output wire [7:0]  ring_out_data,
     output wire        ring_out_frame
 );
+
+`include "arq_sizes.vh"
 
 endmodule

@@ -1,7 +1,5 @@
 // Selective-ARQ receive engine: parser, four slices, merger, ACK builder and ring head.
-module arq_top #(
-    parameter FLOWS_PER_SLICE = 4
-) (
+module arq_top (
     input  wire        clk,
     input  wire        ring_clk,
     input  wire        rst_n,
@@ -42,5 +40,7 @@ module arq_top #(
     output wire [7:0]  ring_out_data,
     output wire        ring_out_frame
 );
+
+`include "arq_sizes.vh"
 
 endmodule
