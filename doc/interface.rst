@@ -221,7 +221,7 @@ Payload format
 
 A payload is a header beat followed by two beats for each listed flow, in
 ascending global flow order. A flow is listed when it had at least one good
-LPDU since the previous payload started.
+LPDU recorded since the previous payload's header was first valid.
 
 .. list-table::
    :header-rows: 1

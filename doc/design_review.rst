@@ -1,0 +1,155 @@
+Design review
+=============
+
+Each row is a failing case found in the plan before design work or in later
+changes to the architecture, with its fix and the testbench run (``+test=``)
+or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 20 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - An ACK lists a flow, its start beat is taken, then ``ack_ready`` stays
+       low while a new record advances that flow's mirror. The bitmap beat
+       belongs to a later start, and a missing SSN reads as received.
+     - serious
+     - Both beats of an entry come from one mirror read held in an 80-bit
+       entry register. A payload in progress finishes from its own
+       snapshot, and later frame ends merge only into a payload not yet
+       started.
+     - ``+test=backpressure``, with ``ack_ready`` low between the two beats
+       of an entry while that flow's mirror changes
+     - open
+   * - tlast comes on beat 9, after nine beats are in a slot. No beat 16
+       follows, so the slot is never committed or freed and no record is
+       made. A long LPDU can be committed while the parser counts it
+       dropped.
+     - serious
+     - ``lpdu_*`` carries the beat number and an abort mark. An abort gives
+       a bad verdict at the normal pipeline point (slot freed, record with
+       its frame end). After a missing tlast the parser discards up to the
+       next tlast.
+     - ``+test=errors`` (short and long LPDUs in mid-traffic, then the free
+       slot count), ``+test=core_reset``
+     - open
+   * - The last LPDU of a PHY frame has a corrupted flow number. The parser
+       drops it, no slice makes a record, and no ACK leaves for that frame.
+     - serious
+     - The parser sends a frame-end-only record through a delay line that
+       matches the slice path.
+     - ``+test=errors`` (unknown flow on a frame's last LPDU, ACK within 11
+       cycles)
+     - open
+   * - A flow holding 60 out-of-order slots is restarted while its LPDUs
+       keep arriving. Loading the new start first lets a new LPDU rewrite a
+       row before the walk reads it, and loading it last leaks the slots
+       taken meanwhile.
+     - serious
+     - Every LPDU of the flow is out of window until the walk ends. The walk
+       waits for the reassembler's current segment of the flow, frees
+       released and out-of-order rows, and sends a record for the mirror.
+     - ``+test=restart`` (free slots back to 64 when idle, no slot delivered
+       twice)
+     - open
+   * - A restart runs and is acknowledged, then a ring reset loses the
+       response. The master retries and the restart runs twice, so SSNs
+       already acknowledged are expected again.
+     - serious
+     - Each access carries a tag. A node's core side keeps the last executed
+       tag and response and answers a repeat without running it.
+     - ``+test=ring_reset`` (reset between execution and response, then the
+       retry takes effect once)
+     - open
+   * - Rails 3.78 um apart fall on four phases of the 1.68 um Metal5
+       reservation, and two in four cannot take a via stack. They float or
+       break the rule.
+     - serious
+     - Row origin at 0.63 um in the period, stacks on the two rails in the
+       free band, Metal2 stitches from the other two to their same-net
+       neighbors 7.56 um away. The rule script checks supply shapes.
+     - rule report on the routed databases of both levels, signoff grid and
+       ir
+     - open
+   * - A channel used by both the pointer table (201 nets) and a slot SRAM
+       needs about 264 tracks where a 45 um channel offers about 175, and
+       nets cannot climb to Metal5 over the SRAMs.
+     - serious
+     - The two SRAMs of a pair face one channel and share its address
+       registers (about 154 nets in 50 um). The pointer table has its own
+       26 um channel with the field replicated and the row narrowed there.
+       The slot SRAMs sit flush with the logic side, leaving a 99 um strip
+       for climbs to Metal5.
+     - the slice's global-route congestion map, no overflow in any channel
+     - open
+   * - SRAM input hold at the fast corner was taken as 0.34 ns. The fast
+       Liberty gives up to 0.64 ns at large clock slew and about 0.41 ns on
+       data and mask at small slew.
+     - minor
+     - Budget 0.45 to 0.65 ns with uncertainty and keep the SRAM clock slew
+       under 0.11 ns at the fast corner, which holds the need to 0.48 ns.
+       Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
+       channel rows for delay cells.
+     - hold at the fast corner after the tree, on the slice and flat
+     - open
+   * - The pointer table's write mask was tied. Writing flow 2's field then
+       overwrites the unread fields of flows 0, 1 and 3 in the same row.
+     - minor
+     - ``A_BM`` is driven by the four field enables.
+     - ``+test=rows`` (two flows with segments in one row, written in turn
+       before either is read)
+     - open
+   * - The last LLC frame before a flow goes idle has no following boundary,
+       so it never ends and the padding of its block is taken as frame
+       bytes.
+     - serious
+     - Header bit 39 (padding flag) makes the offset the start of padding.
+       The frame ends at the byte before it, and the bytes up to the next
+       frame start are dropped.
+     - ``+test=padding``
+     - open
+   * - A ring reset during a configuration access lets the core read
+       request registers that the reset cleared or that a new request
+       reloaded, and it executes a corrupted write.
+     - serious
+     - The request registers are kept out of the ring reset and are reloaded
+       only while the synchronized acknowledge is low.
+     - ``+test=ring_reset``
+     - open
+   * - A short restart ends while an LPDU of the flow is still being
+       received. Its verdict comes after the new window is loaded, and it is
+       committed into that window.
+     - serious
+     - An LPDU in reception at the command is marked and dropped at its
+       verdict, and its slot is freed.
+     - ``+test=restart``
+     - open
+   * - While the parser discards beats after a missing tlast, the beat that
+       ends the discard carries the PHY frame's end mark. It is thrown away
+       and no ACK leaves.
+     - serious
+     - The parser watches ``ingress_tuser[1]`` while discarding and sends the
+       frame end through the unknown-flow delay line.
+     - ``+test=errors``
+     - open
+   * - A new ring access carries the same tag as the last one that node
+       executed, for example after the master's counter was reset, and is
+       answered from the stored response without running.
+     - serious
+     - The ring master keeps a tag counter for each node through ring
+       resets. The stored tag has a valid bit that a core reset clears.
+     - ``+test=ring``, ``+test=core_reset``
+     - open
+   * - After a core reset the host bridge joins the unfinished frame of a
+       flow to the next one, and the MAC takes the header of a new payload
+       as an entry beat of the lost one.
+     - serious
+     - ``frame_first`` (``egress_tuser[1]``) marks each frame's first beat
+       and ``ack_first`` each payload's header. The receivers discard the
+       unfinished frame or payload.
+     - ``+test=core_reset``
+     - open
