@@ -277,7 +277,8 @@ A frame end that arrives while a payload is being sent makes a pending
 payload, which starts after the last beat of the current one. Further frame
 ends before the pending payload starts are merged into it and counted in its
 header. No frame end is dropped. The flows listed in a payload are fixed when
-its header is first valid.
+its header is decided, so every good LPDU whose beat 16 was accepted no later
+than the frame-end beat is listed in the payload that the frame end starts.
 
 Register ring
 -------------
@@ -334,14 +335,28 @@ one idle byte between packets.
 Operations: 0 read, 1 write. Status: 0 done, 1 core in reset (not executed),
 2 no such register (not executed), 3 busy (not executed).
 
+Operations 2 to 7 are answered with status 2 and not executed.
+
 A node that receives a request with hop count 0 takes it off the ring and
-executes it. Any other request is passed on with its hop count less 1, and a
+executes it once its seventh byte has arrived. A shorter packet addressed to
+the node is discarded. Any other request is passed on with its hop count less 1, and a
 response is passed on unchanged. So hop count n addresses node n. A request
 that comes back to ``ring_out`` addressed no node.
 
 The node executes a request in its core domain through a four-phase request
 and acknowledge with two-flop synchronizers, then sends the response on its
-output once its input is idle. A node holds one request at a time. The ring
+output once its input is idle, with at least one idle byte before and after
+it. A node holds one request at a time. A request with hop count 0 that
+reaches a node already holding one is dropped without a response, and a
+packet that starts while a node sends a response is dropped whole. With one
+access in flight only an early retry of the master meets either case, and it
+is retried again.
+
+Status 1 is given when the core is in reset at the request's seventh byte,
+or when a core reset comes while the request is open and before the core has
+acknowledged it. A request left open across a core reset never runs
+afterwards. The register block behind a node answers within 16 ``clk``
+cycles. The ring
 master keeps one access in flight and waits for its response, retrying after
 a time-out of its own (at least 64 ``ring_clk`` cycles).
 
@@ -355,7 +370,8 @@ executed, with a valid bit that a core reset clears. A request whose tag
 equals the stored valid tag is not executed again: the stored response is
 returned. So a retry after a lost response, for example after a ring reset,
 never repeats a write or a restart. Requests answered with status 1, 2 or 3
-are not executed and leave the stored tag unchanged.
+are not executed and leave the stored tag unchanged. The stored response of a
+repeated tag is status 0 with the stored read data (0 for a write).
 
 The ring master must keep one tag counter for each node, and must not reset
 them with the ring: consecutive new accesses to one node carry different
@@ -401,7 +417,13 @@ Top, node 0:
    * - 0x05
      - ``ack_count``
      - R/clear
-     - ACK payloads sent.
+     - ACK payloads sent, counted when the last beat is accepted.
+
+A write to ``id`` is ignored and answered with status 0. Addresses 0x06 and
+above give status 2. The unknown, short, long and decoder-error counts can
+each count one LPDU, so an unknown-flow LPDU that is also short counts in
+both. The decoder-error count counts an LPDU once, at its last beat, and does
+not look at beats discarded after a long LPDU.
 
 Slice, nodes 1 to 4 (flow f is the slice's local flow, 0 to 3):
 
@@ -563,9 +585,12 @@ Resets
        a request that the core has already seen runs with its true data or
        not at all.
 
-The first cycle after a reset ends, each port behaves as in any other
-cycle: a beat offered on ingress with ``ingress_tready`` high is taken, and a
-ring byte is taken as soon as ``ring_out_frame`` can rise.
+``ingress_tready`` rises on the fifth ``clk`` edge after ``rst_n`` rises,
+once the top's and the slices' synchronizers have released. From the first
+cycle with ``ingress_tready`` high, each port behaves as in any other cycle:
+a beat offered then is taken. A ring request may start in the first
+``ring_clk`` cycle after ``ring_rst_n`` rises; the top delays ``ring_in`` by
+four cycles, so it reaches every node after the node has left reset.
 
 Slice ports
 -----------
@@ -620,7 +645,9 @@ slice, and the top registers its side too. The slice receives ``rst_n`` and
      - 1
      - From the merger, registered on both sides. The slice sends a beat only
        while its own registered copy of ``frame_ready`` is high, and the
-       merger takes every beat so sent.
+       merger takes every beat so sent. A beat leaves the slice at most two
+       cycles after a cycle in which the top's ``frame_ready`` was high, one
+       beat for each such cycle.
    * - ``frame_data``
      - 64
      - As on egress.

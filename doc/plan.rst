@@ -68,11 +68,16 @@ In data-flow order:
   would (cycle 7 in the latency table).
 - Slices (next section).
 - Merger. It takes the four ``frame_*`` streams into the egress
-  AXI4-Stream, round robin at chunk boundaries. Each slice has an 8-beat
+  AXI4-Stream, round robin at chunk boundaries. Each slice has a 5-beat
   input buffer. ``frame_ready`` is registered in the top and again in the
-  slice, and the slice sends only while its copy is high, so up to three
-  beats are in flight when it falls. The merger drives ``frame_ready`` high
-  while at least four entries are free. ``egress_tdest`` is slice x
+  slice, and the slice sends only while its copy is high, so a beat can land
+  up to four cycles after the top raised ``frame_ready``. Each cycle with
+  ``frame_ready`` high therefore reserves one entry for four cycles, and
+  ``frame_ready`` stays high only while an entry is left after the
+  reservations. Five entries keep egress at one beat a cycle across slice
+  changes (6,050 beats in 6,050 cycles in a simulation with all four slices
+  holding beats), where eight with a fixed threshold cost about 950 more
+  flops. ``egress_tdest`` is slice x
   ``FLOWS_PER_SLICE`` + local flow. ``egress_tuser[1]`` comes from
   ``frame_first`` and ``egress_tuser[0]`` from ``frame_abort``.
 - ACK builder. It keeps a mirror of every flow's window (start SSN and 64-bit
