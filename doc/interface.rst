@@ -185,9 +185,11 @@ discard any unfinished frame of that flow. This happens after a core reset,
 which clears the reassembly state without closing the frames in progress.
 
 A frame is aborted (``egress_tuser[0]`` on its last beat) when its flow is
-restarted. Bytes of a flow from a reset or restart up to its first frame start
-are discarded and counted. With the padding flag, bytes from the padding
-offset up to the next frame start are discarded and not counted.
+restarted. Its last beat may then carry no byte (``egress_tkeep`` 0), which
+no other beat does. Bytes of a flow from a reset or restart up to its first
+frame start are discarded and counted, padding flag or not. After that, with
+the padding flag, bytes from the padding offset up to the next frame start
+are discarded and not counted.
 
 ACK port
 --------
@@ -265,6 +267,9 @@ Timing
 With ``ack_ready`` high, the header of the payload that a frame end starts is
 valid at most 11 cycles after the cycle in which the beat carrying that frame
 end was accepted. The design gives 9; the plan has the schedule.
+
+Every ``state_*`` record reaches the mirror 8 cycles after its LPDU's last
+beat was accepted, so records and frame ends keep their order.
 
 Both beats of an entry come from one read of the flow's window into an 80-bit
 entry register. The read is made in the cycle before the entry's first beat
@@ -380,7 +385,8 @@ tags, and a retry carries the same tag.
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits. Reads of unused bits return 0. Counters are 16 bits,
+Registers are 32 bits. Reads of unused bits return 0. A write to a
+read-only register is ignored and answered with status 0. Counters are 16 bits,
 wrap, and are cleared by a core reset or by any write to them. A count
 event in the cycle of a clearing write is counted after the clear, so the
 counter reads 1.
@@ -448,7 +454,8 @@ Slice, nodes 1 to 4 (flow f is the slice's local flow, 0 to 3):
      - W
      - Restart: bits 15:0 the new start SSN, bits 18:16 the local flow. Busy
        (status 3) while a restart walk runs. No such register (status 2) for
-       a flow at or above ``FLOWS_PER_SLICE``. Reads return 0.
+       a flow at or above ``FLOWS_PER_SLICE``, which wins over busy. Reads
+       return 0.
    * - 0x03
      - ``status``
      - R
@@ -483,8 +490,8 @@ Slice, nodes 1 to 4 (flow f is the slice's local flow, 0 to 3):
      - Bits 15:0 the flow's window start SSN, bits 22:16 its count u.
 
 Each LPDU of a known flow increments exactly one of good, bad, duplicate,
-window and no-slot counts of its flow. An LPDU with a bad verdict that was
-also a duplicate or out of window counts as bad.
+window and no-slot counts of its flow. An LPDU with a bad verdict counts as
+bad whatever the header check decided.
 
 Receive rules
 -------------
@@ -513,14 +520,17 @@ Restart
 ~~~~~~~
 
 A restart of flow f to start SSN R is executed at once and answered with
-status 0. From that cycle on, every LPDU of f is dropped, including one in
+status 0. The command takes effect within three core cycles of the node's
+request, and from that cycle on, every LPDU of f is dropped, including one in
 reception or between its verdict and its window update. Any slot it took is
 freed. The walk then waits for the reassembler to finish the segment of f it
 is reading, frees every slot that f holds, aborts f's frame in progress (an
 aborted last beat on egress) and loads S = R, an empty bitmap and u = 0. A
 ``state_*`` record then brings the ACK builder's mirror up to date. The
 walk's end clears bit 8 of ``status``. After it, bytes of f up to the next
-frame start are discarded.
+frame start are discarded. An LPDU that the restart drops counts as out of
+window, even if its header check had found a duplicate or no slot, unless its
+verdict is bad.
 
 Where requests meet
 -------------------
@@ -600,6 +610,11 @@ top, and three internal interfaces. Every slice port is registered inside the
 slice, and the top registers its side too. The slice receives ``rst_n`` and
 ``ring_rst_n`` from the top's synchronizers and synchronizes them again.
 
+The slice takes its first ``lpdu_*`` beat in the third cycle after its
+``rst_n`` input rises. A beat with ``lpdu_flow`` at or above
+``FLOWS_PER_SLICE`` is ignored. An end beat (abort or beat 16) with no beat 0
+before it gives a bad record.
+
 ``lpdu_*``, from the parser, broadcast to every slice:
 
 .. list-table::
@@ -645,7 +660,9 @@ slice, and the top registers its side too. The slice receives ``rst_n`` and
      - 1
      - From the merger, registered on both sides. The slice sends a beat only
        while its own registered copy of ``frame_ready`` is high, and the
-       merger takes every beat so sent. A beat leaves the slice at most two
+       merger takes every beat so sent. ``frame_valid`` can be high in cycle
+       t only if ``frame_ready`` was high in cycle t - 1. A beat leaves the
+       slice at most two
        cycles after a cycle in which the top's ``frame_ready`` was high, one
        beat for each such cycle.
    * - ``frame_data``
@@ -668,7 +685,9 @@ slice, and the top registers its side too. The slice receives ``rst_n`` and
      - Local flow.
    * - ``frame_chunk_end``
      - 1
-     - Last beat of a chunk. The merger may change slices after it.
+     - Last beat of a chunk. The merger may change slices after it. A
+       restart's aborted last beat is a chunk of its own, and a segment
+       whose bytes are all discarded makes no chunk.
 
 ``state_*``, to the ACK builder, one record per LPDU or restart, no
 backpressure:
