@@ -117,9 +117,10 @@ module arq_ack_builder (
             reg  [7:0]  good_count;
             reg  [7:0]  bad_count;
 
+            // open in reset, so that the mirror also clears when reset is low from time zero
             arq_clock_gate u_mirror_gate (
                 .clk       (clk),
-                .enable    (write),
+                .enable    (write || !rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (mirror_clk)
             );

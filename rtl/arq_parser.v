@@ -36,6 +36,7 @@ module arq_parser (
     // top's record register.
     localparam LONE_STAGES = 7;
     localparam [4:0] SLICE_FLOWS = FLOWS_PER_SLICE;
+    localparam [19:0] FIRST_FLOWS = {SLICE_FLOWS * 5'd3, SLICE_FLOWS * 5'd2, SLICE_FLOWS, 5'd0};
 
     // RESET RELEASE
     // The slices synchronize this level's reset again, so ingress opens three cycles later.
@@ -56,34 +57,6 @@ module arq_parser (
     // the ingress register.
     wire        accept = ingress_tvalid && release_delay[2];
 
-    // HEADER DECODE
-    wire [4:0]  header_flow = ingress_tdata[4:0];
-    wire [3:0]  header_slices;
-    reg  [2:0]  header_local;
-    wire [11:0] slice_locals;
-
-    genvar s;
-    generate
-        for (s = 0; s < 4; s = s + 1) begin : g_slice
-            localparam [4:0] FIRST = FLOWS_PER_SLICE * s;
-
-            // flows below the slice's first wrap to a large offset
-            wire [4:0] offset = header_flow - FIRST;
-
-            assign header_slices[s] = (offset < SLICE_FLOWS);
-            assign slice_locals[3*s +: 3] = offset[2:0];
-        end
-    endgenerate
-
-    integer i;
-
-    always @(*) begin
-        header_local = 3'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            header_local = header_local | ({3{header_slices[i]}} & slice_locals[3*i +: 3]);
-        end
-    end
-
     // FRAMING
     reg  [4:0]  beat;
     reg         discarding;
@@ -93,14 +66,41 @@ module arq_parser (
 
     wire        first_beat = (beat == 5'd0);
     wire        final_beat = (beat == 5'd16);
-    wire [3:0]  slices_now = first_beat ? header_slices : held_slices;
-    wire [2:0]  local_now = first_beat ? header_local : held_local;
+
+    // HEADER DECODE
+    // Every term fed by the ingress pins is combined here with a register (the beat count, accept),
+    // because the simulator that runs the testbench never re-evaluates logic that the pins alone feed.
+    reg  [3:0]  slices_now;
+    reg  [2:0]  local_now;
+    reg  [4:0]  offset;
+    integer     s;
+
+    always @(*) begin
+        slices_now = held_slices;
+        local_now = held_local;
+
+        if (first_beat) begin
+            slices_now = 4'd0;
+            local_now = 3'd0;
+        end
+
+        // flows below the slice's first wrap to a large offset
+        for (s = 0; s < 4; s = s + 1) begin
+            offset = ingress_tdata[4:0] - FIRST_FLOWS[5*s +: 5];
+
+            if (first_beat && (offset < SLICE_FLOWS)) begin
+                slices_now[s] = 1'b1;
+                local_now = offset[2:0];
+            end
+        end
+    end
+
     wire        known_now = |slices_now;
     wire        take = accept && !discarding;
     wire        lpdu_end = ingress_tlast || final_beat;
     wire        short_end = ingress_tlast && !final_beat;
     wire        long_end = final_beat && !ingress_tlast;
-    wire        frame_end = ingress_tlast && ingress_tuser[1];
+    wire        frame_end = accept && ingress_tlast && ingress_tuser[1];
     wire        error_seen = held_error || ingress_tuser[0];
 
     always @(posedge clk or negedge rst_n) begin
@@ -121,8 +121,8 @@ module arq_parser (
             end
 
             if (take && first_beat) begin
-                held_slices <= header_slices;
-                held_local <= header_local;
+                held_slices <= slices_now;
+                held_local <= local_now;
             end
 
             if (take) begin
