@@ -1,0 +1,2 @@
+set constraint_mode func
+source constraints/arq_top.sdc

@@ -1,0 +1,2 @@
+set constraint_mode shift
+source constraints/arq_top.sdc
