@@ -77,7 +77,8 @@
       "+test=ring +seed=1",
       "+test=ring_reset +seed=1",
       "+test=core_reset +seed=1",
-      "+test=mix +seed=1"
+      "+test=mix +seed=1",
+      "+test=saturation +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
