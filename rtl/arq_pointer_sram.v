@@ -14,6 +14,7 @@ module arq_pointer_sram #(
 );
 
     localparam MACROS = (FLOWS + 3) / 4;
+    localparam [2:0] FIELD_MASK = 4 * MACROS - 1;   // four or eight fields in a row
 
     wire [5:0]  row = write_enable ? write_row : read_row;
     wire        access = write_enable | read_enable;
@@ -70,6 +71,8 @@ module arq_pointer_sram #(
     end
 
     // narrow the row to one field in the pin channel
-    assign read_field = row_data[16*read_flow_q2 +: 16];
+    wire [2:0]  read_select = read_flow_q2 & FIELD_MASK;
+
+    assign read_field = row_data[16*read_select +: 16];
 
 endmodule

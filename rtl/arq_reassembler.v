@@ -299,6 +299,9 @@ module arq_reassembler #(
         end
     endgenerate
 
+    // read pointer never reaches three
+    wire [127:0] read_entry = read_pointer[1] ? entry_data[2] : entry_data[{1'b0, read_pointer[0]}];
+
     // ALIGNMENT AND OUTPUT
     arq_reassembler_align #(
         .FLOWS (FLOWS)
@@ -310,7 +313,7 @@ module arq_reassembler #(
         .segment_flow     (queue_flow[queue_head]),
         .segment_boundary (queue_boundary[queue_head]),
         .entry_valid      (entry_count != 2'd0),
-        .entry_data       (entry_data[read_pointer]),
+        .entry_data       (read_entry),
         .entry_done       (entry_done),
         .segment_done     (segment_done),
         .abort_request    (abort_request),

@@ -89,8 +89,9 @@ module arq_slice_registers #(
     wire        restart_go = writing && is_restart && flow_ok && !restart_busy;
 
     // COUNTERS
-    // A count event in the cycle of a clearing write is added after the clear.
-    wire [96*FLOWS-1:0] counters;
+    // A count event in the cycle of a clearing write is added after the clear. Each flow holds
+    // eight fields, the last two zero, so that every item selects a field inside the array.
+    wire [128*FLOWS-1:0] counters;
 
     genvar flow;
     genvar index;
@@ -133,8 +134,10 @@ module arq_slice_registers #(
                     end
                 end
 
-                assign counters[96*flow + 16*index +: 16] = value_q;
+                assign counters[128*flow + 16*index +: 16] = value_q;
             end
+
+            assign counters[128*flow + 96 +: 32] = 32'd0;
         end
     endgenerate
 
@@ -157,7 +160,7 @@ module arq_slice_registers #(
                         read_value[22:16] = window_count[7*f +: 7];
                         read_value[15:0] = window_start[16*f +: 16];
                     end else begin
-                        read_value[15:0] = counters[96*f + 16*item +: 16];
+                        read_value[15:0] = counters[128*f + 16*item +: 16];
                     end
                 end
             end

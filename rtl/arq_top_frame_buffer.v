@@ -85,6 +85,6 @@ module arq_top_frame_buffer (
 
     assign frame_ready = ready;
     assign head_valid = (count != 4'd0);
-    assign head_beat = entry[read_pointer];
+    assign head_beat = read_pointer[2] ? entry[4] : entry[{1'b0, read_pointer[1:0]}];  // pointer stops at four
 
 endmodule
