@@ -24,7 +24,7 @@ or layout run that covers it.
        started.
      - ``+test=backpressure``, with ``ack_ready`` low between the two beats
        of an entry while that flow's mirror changes
-     - open
+     - passes (bench, e272b02)
    * - tlast comes on beat 9, after nine beats are in a slot. No beat 16
        follows, so the slot is never committed or freed and no record is
        made. A long LPDU can be committed while the parser counts it
@@ -36,7 +36,7 @@ or layout run that covers it.
        next tlast.
      - ``+test=errors`` (short and long LPDUs in mid-traffic, then the free
        slot count), ``+test=core_reset``
-     - open
+     - passes (bench, e272b02)
    * - The last LPDU of a PHY frame has a corrupted flow number. The parser
        drops it, no slice makes a record, and no ACK leaves for that frame.
      - serious
@@ -44,7 +44,7 @@ or layout run that covers it.
        matches the slice path.
      - ``+test=errors`` (unknown flow on a frame's last LPDU, ACK within 11
        cycles)
-     - open
+     - passes (bench, e272b02)
    * - A flow holding 60 out-of-order slots is restarted while its LPDUs
        keep arriving. Loading the new start first lets a new LPDU rewrite a
        row before the walk reads it, and loading it last leaks the slots
@@ -55,7 +55,7 @@ or layout run that covers it.
        released and out-of-order rows, and sends a record for the mirror.
      - ``+test=restart`` (free slots back to 64 when idle, no slot delivered
        twice)
-     - open
+     - passes (bench, e272b02)
    * - A restart runs and is acknowledged, then a ring reset loses the
        response. The master retries and the restart runs twice, so SSNs
        already acknowledged are expected again.
@@ -64,7 +64,7 @@ or layout run that covers it.
        tag and response and answers a repeat without running it.
      - ``+test=ring_reset`` (reset between execution and response, then the
        retry takes effect once)
-     - open
+     - passes (bench, e272b02)
    * - Rails 3.78 um apart fall on four phases of the 1.68 um Metal5
        reservation, and two in four cannot take a via stack. They float or
        break the rule.
@@ -100,9 +100,9 @@ or layout run that covers it.
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor
      - ``A_BM`` is driven by the four field enables.
-     - ``+test=rows`` (two flows with segments in one row, written in turn
-       before either is read)
-     - open
+     - ``+test=slots`` (one table row shared by four flows, written in turn
+       before any is read)
+     - passes (bench, e272b02)
    * - The last LLC frame before a flow goes idle has no following boundary,
        so it never ends and the padding of its block is taken as frame
        bytes.
@@ -110,8 +110,8 @@ or layout run that covers it.
      - Header bit 39 (padding flag) makes the offset the start of padding.
        The frame ends at the byte before it, and the bytes up to the next
        frame start are dropped.
-     - ``+test=padding``
-     - open
+     - ``+test=slots`` (padding ending a frame with no later traffic)
+     - passes (bench, e272b02)
    * - A ring reset during a configuration access lets the core read
        request registers that the reset cleared or that a new request
        reloaded, and it executes a corrupted write.
@@ -119,7 +119,7 @@ or layout run that covers it.
      - The request registers are kept out of the ring reset and are reloaded
        only while the synchronized acknowledge is low.
      - ``+test=ring_reset``
-     - open
+     - passes (bench, e272b02); the bench resets the ring after execution but does not force the cycle in which the core samples the request
    * - A short restart ends while an LPDU of the flow is still being
        received. Its verdict comes after the new window is loaded, and it is
        committed into that window.
@@ -127,7 +127,7 @@ or layout run that covers it.
      - An LPDU in reception at the command is marked and dropped at its
        verdict, and its slot is freed.
      - ``+test=restart``
-     - open
+     - passes (bench, e272b02); seen through free slots and no double delivery
    * - While the parser discards beats after a missing tlast, the beat that
        ends the discard carries the PHY frame's end mark. It is thrown away
        and no ACK leaves.
@@ -135,7 +135,7 @@ or layout run that covers it.
      - The parser watches ``ingress_tuser[1]`` while discarding and sends the
        frame end through the unknown-flow delay line.
      - ``+test=errors``
-     - open
+     - passes (bench, e272b02)
    * - A new ring access carries the same tag as the last one that node
        executed, for example after the master's counter was reset, and is
        answered from the stored response without running.
@@ -143,7 +143,7 @@ or layout run that covers it.
      - The ring master keeps a tag counter for each node through ring
        resets. The stored tag has a valid bit that a core reset clears.
      - ``+test=ring``, ``+test=core_reset``
-     - open
+     - passes (bench, e272b02)
    * - After a core reset the host bridge joins the unfinished frame of a
        flow to the next one, and the MAC takes the header of a new payload
        as an entry beat of the lost one.
@@ -152,4 +152,4 @@ or layout run that covers it.
        and ``ack_first`` each payload's header. The receivers discard the
        unfinished frame or payload.
      - ``+test=core_reset``
-     - open
+     - passes (bench, e272b02)

@@ -1113,18 +1113,34 @@ The sign-off power comes from the activity of the testbench's workload run.
 Cell counts
 ~~~~~~~~~~~
 
-The cell counts of the first synthesis of each level are recorded here. They
-replace the estimates used above.
+Counts are those of synthesis at the slow corner, before scan, with registers
+kept and the slices as boxes at the top. They replace the estimates used
+above.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate
-     - First synthesis
+     - First synthesis (10eb0fb)
+     - Current (e272b02)
+     - Registers
    * - ``arq_slice``
      - 16,000
-     - not yet synthesized
+     - 12,819
+     - 13,269
+     - 2,999
    * - ``arq_top``
      - 12,000
-     - not yet synthesized
+     - 14,575
+     - 14,427
+     - 4,528
+
+We keep ``FLOWS_PER_SLICE`` at 4. The slice comes out 17% under its estimate
+and the top 20% over it, mostly in the merger's buffers (2,117 flops) and
+the ACK builder's mirror and counts (2,078). A fifth flow would add about a
+quarter of the slice's per-flow state and 1,000 flops of mirror at the top,
+and its pointer row of 80 bits would need a second 64x64 SRAM in every slice,
+24 SRAMs instead of 20. Three flows would take the slice further from its
+estimate. Four is therefore nearest at both levels, and no function was
+added or cut to move the counts.
