@@ -497,7 +497,8 @@ Receive rules
 -------------
 
 For an LPDU of flow f with window start S, bitmap B and count u (released
-segments not yet read by the reassembler), the slice computes
+segments whose pointer row the reassembler has not yet read; u falls when
+that read is granted), the slice computes
 d = (SSN - S) mod 65536.
 
 1. Not enabled, or a restart of f running: dropped, window count.
@@ -548,8 +549,14 @@ Where requests meet
      - The write goes first and the read waits one cycle. A row is never
        rewritten before it is read, because d < 64 - u.
    * - Window update and restart command for one flow
-     - The restart wins: an LPDU whose window update falls in the cycle of
-       the command or later is dropped and its slot freed.
+     - The restart wins: an LPDU whose W1 (bit set and pointer write) falls
+       in the cycle of the command or later is dropped and its slot freed.
+       One already in W2 completes, and the walk frees its slot.
+   * - Restart walk and reassembler read of the pointer table
+     - The walk reads first, and the reassembler waits.
+   * - Reassembler pick of a flow and a restart of that flow in one cycle
+     - The restart wins, and the reassembler picks nothing of that flow
+       until the walk ends.
    * - Two flows' window updates to one pointer-table row
      - They fall in different cycles. Each write changes only its own field
        (bit mask), so neither is lost.

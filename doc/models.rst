@@ -230,7 +230,8 @@ Results
 
 Runs of ``make model`` on this machine, 4 threads for the models. The times
 are the verifiers' own, without generation and compilation (about 5 to 10 s
-each). The whole target took about 5.5 minutes.
+each), and varied by a few seconds over four runs. The state counts were the
+same in every run. The whole target took 4 minutes 32 s.
 
 .. list-table::
    :header-rows: 1
@@ -243,12 +244,12 @@ each). The whole target took about 5.5 minutes.
    * - ``messages``
      - 1,516,745
      - 14,174,034
-     - 31 s
+     - 33 s
      - no error
    * - ``pipeline``
      - 1,381,461
      - 7,521,523
-     - 107 s (33 s search, the rest liveness)
+     - 109 s (33 s search, the rest liveness)
      - no error
    * - ``pipeline_wide``
      - 1,803,803
