@@ -84,7 +84,8 @@
   "model": "tb/arq_model.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "arq_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. WNS, TNS and hold are
+slow-corner setup and fast-corner hold in ns, from OpenROAD on the stage's
+database (estimated wires before routing, extracted after). Overflow is the
+global router's, DRC the detailed router's markers. Area is the slice's core and the top's die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 10eb0fb
+     - both
+     - synthesis
+     - met (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - `first synthesis <01-first-synthesis.rst>`_
+   * - 2
+     - 2dbc0fc
+     - slice
+     - placement
+     - +0.35
+     - 0
+     - not timed
+     - none estimated
+     - not run
+     - 1,692,200
+     - `first placement <02-first-placement.rst>`_
+   * - 3
+     - 2dbc0fc
+     - top
+     - placement
+     - +0.81
+     - 0
+     - not timed
+     - none estimated
+     - not run
+     - 7,942,800
+     - `first placement <02-first-placement.rst>`_
+   * - 4
+     - 7e940c1
+     - slice
+     - early sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,692,200
+     - `platform LEF <03-signoff-platform-lef.rst>`_
