@@ -37,9 +37,11 @@ foreach inst [concat $pointer_tables $slot_srams] {
 }
 
 # SRAM SIZES AND CHANNELS
-# About 20 um of channel for the pointer table, 45 um for each pair of slot SRAMs.
-set pointer_channel 20.0
-set pair_channel 45.0
+# 30 um of channel for the pointer table and 56 um for each pair of slot SRAMs. At 20 and 45 um the
+# global route overflowed in all three channels and along their SRAM edges (over 2,800 tracks past 115%
+# behind the clock tree and hold cells); the column then sets the core's height.
+set pointer_channel 30.0
+set pair_channel 56.0
 set pointer_width [to_microns [[$pointer_table getMaster] getWidth]]
 set pointer_height [to_microns [[$pointer_table getMaster] getHeight]]
 set slot_width [to_microns [[[lindex $slot_srams 0] getMaster] getWidth]]
@@ -140,6 +142,15 @@ foreach {inst x y orient} $placements {
 set halo_x 0.96
 set halo_y 3.78
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The strip beside the slot SRAMs on the outer edge is left to wires that climb to Metal5 there. Cells
+# placed in it reach their logic only over the SRAMs, which took Metal5 from the channels' nets, and the
+# router's estimates led those nets round the column, several millimetres, which repair then buffered.
+foreach inst $slot_srams {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [to_dbu $core_x] [expr {[$box yMin] - [to_dbu $halo_y]}] \
+        [$box xMin] [expr {[$box yMax] + [to_dbu $halo_y]}]
+}
 
 # PINS
 # Every signal pin on the east (spine) edge on Metal3, grouped by interface. Ports are sorted into groups in

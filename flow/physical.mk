@@ -28,7 +28,7 @@ $(PADDING_CELLS): $(call content_stamp,padding_cells,flow/padding_cells.tcl $(CE
 # $(call stage_rule,LEVEL,STAGE,SCRIPT,FILES) builds build/LEVEL/STAGE.odb and .def with flow/SCRIPT.tcl,
 # again whenever the script, FILES or the settings change.
 define stage_rule
-$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),flow/$(3).tcl $(4),LAYOUT_SETTINGS PLACE_DENSITY_$(1) BLOCK_LEFS_$(1) BLOCK_LIBS_SLOW_$(1))
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),flow/$(3).tcl $(4),$(LAYOUT_SETTINGS) PLACE_DENSITY_$(1) BLOCK_LEFS_$(1) BLOCK_LIBS_SLOW_$(1))
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
 	BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" $(RUN_PNR) -log $(BUILD)/$(1)/$(2).log flow/$(3).tcl
 endef
@@ -49,7 +49,7 @@ $(eval $(call level_rules,arq_top,grid_top))
 
 # global placement also writes the netlist that equivalence proves
 $(BUILD)/arq_slice/5_global.v: $(BUILD)/arq_slice/5_global.odb
-$(eval $(call eqcheck_rule,arq_slice,$(BUILD)/arq_slice/5_global.v,global))
+$(eval $(call equivalence_rule,arq_slice,$(BUILD)/arq_slice/5_global.v,global))
 
 # FLOORPLAN AND SCAN CHECK
 # $(call check_rule,LEVEL,STAGE,PLACED) holds build/LEVEL/STAGE.odb to the floorplan and scan targets,
@@ -78,21 +78,21 @@ endef
 $(eval $(call report_rule,arq_slice))
 $(eval $(call report_rule,arq_top))
 
-# SLICE VIEWS
-# The abstract and the timing views of the placed slice, one corner a session, from constraints
-# without the inputs' driving cell.
-$(BUILD)/arq_slice/views.sdc: $(call content_stamp,arq_slice.views_sdc,$(SDC_FILES_arq_slice),)
-	grep -v '^\s*set_driving_cell' constraints/arq_slice.sdc >$(BUILD)/arq_slice/views_constraints.sdc
-	printf 'set constraint_mode func\nsource $(BUILD)/arq_slice/views_constraints.sdc\n' >$@
+# VIEWS
+# The abstract and the timing views of a routed level, one corner a session, from the functional
+# constraints with the clock ports undriven (sdc_for_views), on the parasitics extracted for that corner.
+$(BUILD)/%/views.sdc: $(call content_stamp,views_sdc,,VIEWS_SDC_LINES)
+	$(file >$@,$(VIEWS_SDC_LINES))
+VIEWS_SDC_LINES = set constraint_mode func$(newline)set sdc_for_views 1$(newline)source constraints/$*.sdc$(newline)
 
 define view_rule
-$(BUILD)/arq_slice/arq_slice_$(1).lib $(if $(filter slow,$(1)),$(BUILD)/arq_slice/arq_slice.lef) &: $(call content_stamp,arq_slice.view_$(1),flow/views.tcl flow/wire_rc.tcl $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/views.sdc,RUN_PNR $(2))
-	LEVEL=arq_slice RESULTS=$(BUILD)/arq_slice CORNER=$(1) VIEW_LIB_FILES="$($(2))" \
-	$(RUN_PNR) -log $(BUILD)/arq_slice/views_$(1).log flow/views.tcl
+$(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/14_fill.odb $(BUILD)/$(1)/14_fill_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
+	$(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
 endef
-$(eval $(call view_rule,slow,SLOW_LIB_FILES))
-$(eval $(call view_rule,typ,TYP_LIB_FILES))
-$(eval $(call view_rule,fast,FAST_LIB_FILES))
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),slow,SLOW)))
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),typ,TYP)))
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),fast,FAST)))
 
 # PICTURES
 # RUN_VIEWER draws a DEF into a PNG, such as build/arq_slice/8_place.png.
@@ -104,7 +104,99 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 PLACE_arq_slice := $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/8_place.checked \
     $(BUILD)/arq_slice/8_place.slack.rpt
 PLACE_arq_top := $(BUILD)/arq_top/8_place.odb $(BUILD)/arq_top/8_place.checked $(BUILD)/arq_top/8_place.slack.rpt
-VIEWS_arq_slice := $(BUILD)/arq_slice/arq_slice.lef $(BUILD)/arq_slice/arq_slice_slow.lib \
-    $(BUILD)/arq_slice/arq_slice_typ.lib $(BUILD)/arq_slice/arq_slice_fast.lib
+ROUTE_arq_slice := $(BUILD)/arq_slice/14_fill.odb $(BUILD)/arq_slice/14_fill.def $(BUILD)/arq_slice/14_fill.timing.rpt \
+    $(BUILD)/arq_slice/14_fill.func.rpt
+ROUTE_arq_top := $(BUILD)/arq_top/14_fill.odb $(BUILD)/arq_top/14_fill.def $(BUILD)/arq_top/14_fill.timing.rpt \
+    $(BUILD)/arq_top/14_fill.func.rpt
+VIEWS_arq_slice := $(BUILD)/arq_slice/arq_slice.lef $(foreach corner,slow typ fast,$(BUILD)/arq_slice/arq_slice_$(corner).lib \
+    $(BUILD)/arq_slice/14_fill_$(corner).spef) $(BUILD)/arq_slice/14_fill.v
+GDS_arq_slice := $(BUILD)/arq_slice/arq_slice.gds
+GDS_arq_top := $(BUILD)/arq_top/arq_top.gds
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) := $(BUILD)/$(level)/14_fill.v))
+$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval SPEF_$(level)_$(corner) := $(BUILD)/$(level)/14_fill_$(corner).spef)))
 CI_LAYOUT := $(BUILD)/arq_slice/5_global.odb $(BUILD)/arq_slice/5_global.checked \
-    $(BUILD)/arq_slice/eqcheck_global/passed
+    $(BUILD)/arq_slice/equivalence_global/passed
+
+# CLOCK TREE AND ROUTING SETTINGS
+# Routing stages run on eight threads, one such run at a time. Timing is judged on wires extracted with
+# the kit's rules. The top reads the routed slice's views at both corners.
+ROUTE_THREADS := 8
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+BLOCK_LIBS_FAST_arq_slice :=
+BLOCK_LIBS_FAST_arq_top := $(BUILD)/arq_slice/arq_slice_fast.lib
+BLOCK_LIBS_TYP_arq_slice :=
+BLOCK_LIBS_TYP_arq_top := $(BUILD)/arq_slice/arq_slice_typ.lib
+BLOCK_GDS_arq_slice :=
+BLOCK_GDS_arq_top := $(BUILD)/arq_slice/arq_slice.gds
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS RUN_OPENROAD
+ROUTE_SCRIPTS := flow/route_settings.tcl flow/wire_rc.tcl flow/stage_checks.tcl flow/metal5_rule.tcl \
+    flow/read_layout.tcl
+export ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS
+
+# ROUTING STAGES
+# $(call route_stage_rule,LEVEL,STAGE,SCRIPT,FILES,RUNNER) builds build/LEVEL/STAGE.odb and .def like
+# stage_rule, with both corners and the routing settings. The clock tree stage runs in OpenROAD (RUNNER
+# RUN_OPENROAD), which takes the placed DEF and hands on its own.
+define route_stage_rule
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),flow/$(3).tcl $(ROUTE_SCRIPTS) $(PADDING_CELLS) $(BUILD)/$(1)/1_synth.sdc $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_FAST_$(1)) $(4),$(ROUTE_SETTINGS))
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" \
+	BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(6) $$($(5)) -log $(BUILD)/$(1)/$(2).log flow/$(3).tcl
+endef
+
+define route_rules
+$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def,RUN_OPENROAD))
+$(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def flow/route_layers.tcl,RUN_PNR))
+$(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb flow/route_layers.tcl,RUN_PNR))
+$(eval $(call route_stage_rule,$(1),12_eco,eco_timing,$(BUILD)/$(1)/11_route.def,RUN_OPENROAD,ECO_FROM=11_route ECO_TO=12_eco ROUTE_CORNERS=fast))
+$(eval $(call route_stage_rule,$(1),13_reroute,route_eco,$(BUILD)/$(1)/12_eco.def flow/route_layers.tcl,RUN_PNR,ECO_TO=12_eco ROUTE_TO=13_reroute))
+$(eval $(call route_stage_rule,$(1),15_eco,eco_timing,$(BUILD)/$(1)/13_reroute.def,RUN_OPENROAD,ECO_FROM=13_reroute ECO_TO=15_eco ROUTE_CORNERS=fast))
+$(eval $(call route_stage_rule,$(1),16_reroute,route_eco,$(BUILD)/$(1)/15_eco.def flow/route_layers.tcl,RUN_PNR,ECO_TO=15_eco ROUTE_TO=16_reroute))
+$(eval $(call route_stage_rule,$(1),14_fill,fill,$(BUILD)/$(1)/16_reroute.odb,RUN_PNR))
+endef
+$(eval $(call route_rules,arq_slice))
+$(eval $(call route_rules,arq_top))
+
+# ROUTED TIMING AND PARASITICS
+# OpenROAD extracts the filled layout with the kit's rules, writes each corner's SPEF and reports setup
+# at the slow corner, hold at the fast one, clock latency and the SRAMs' clock lead, slew and load.
+define route_report_rule
+$(BUILD)/$(1)/14_fill.timing.rpt $(BUILD)/$(1)/14_fill_slow.spef $(BUILD)/$(1)/14_fill_typ.spef $(BUILD)/$(1)/14_fill_fast.spef &: $(call content_stamp,$(1).route_report,flow/route_report.tcl flow/read_layout.tcl flow/metal5_rule.tcl $(BUILD)/$(1)/14_fill.def $(BUILD)/$(1)/1_synth.sdc $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) REPORT_DEF=$(BUILD)/$(1)/14_fill.def REPORT_STEM=$(BUILD)/$(1)/14_fill \
+	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" BLOCK_LIBS_TYP="$(BLOCK_LIBS_TYP_$(1))" \
+	BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/route_report.tcl >$(BUILD)/$(1)/14_fill.report.log 2>&1
+
+$(BUILD)/$(1)/14_fill.func.rpt $(BUILD)/$(1)/14_fill.shift.rpt &: $(call content_stamp,$(1).mode_timing,flow/mode_timing.tcl flow/read_layout.tcl $(BUILD)/$(1)/14_fill.def $(foreach corner,slow typ fast,$(BUILD)/$(1)/14_fill_$(corner).spef) $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
+	rm -f $(BUILD)/$(1)/14_fill.func.rpt* $(BUILD)/$(1)/14_fill.shift.rpt*
+	for mode in func shift; do for corner in slow typ fast; do \
+	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DEF=$(BUILD)/$(1)/14_fill.def REPORT_STEM=$(BUILD)/$(1)/14_fill \
+	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" BLOCK_LIBS_TYP="$(BLOCK_LIBS_TYP_$(1))" \
+	    BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/mode_timing.tcl \
+	    >$(BUILD)/$(1)/14_fill.$$$$mode.$$$$corner.log 2>&1 || exit 1; \
+	done; done
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_report_rule,$(level))))
+
+# GDS
+# The filled layout streamed with the kit's layer map and merged with the kit's cell and SRAM layouts,
+# and at the top with the slice's GDS.
+define gds_rule
+$(BUILD)/$(1)/$(1).gds: $(call content_stamp,$(1).gds,flow/gds.py $(BUILD)/$(1)/14_fill.def $(BLOCK_LEFS_$(1)) $(BLOCK_GDS_$(1)),TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES ADDITIONAL_GDS PYTHON_EXE)
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/14_fill.def $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# HAND-OFF
+# Each level's GDS, abstract, timing views, final netlist, parasitics and constraints.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SOURCES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds $(BUILD)/$(level)/$(level).lef \
+    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib) \
+    $(foreach corner,slow typ fast,$(BUILD)/$(level)/14_fill_$(corner).spef) $(BUILD)/$(level)/14_fill.v \
+    constraints/$(level).sdc constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+HANDOFF_FILES := $(foreach path,$(HANDOFF_SOURCES),$(HANDOFF)/$(subst 14_fill,$(word 2,$(subst /, ,$(path))),$(notdir $(path))))
+define handoff_rule
+$(HANDOFF)/$(subst 14_fill,$(word 2,$(subst /, ,$(1))),$(notdir $(1))): $(1)
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+endef
+$(foreach path,$(HANDOFF_SOURCES),$(eval $(call handoff_rule,$(path))))

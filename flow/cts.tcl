@@ -1,0 +1,249 @@
+source flow/metal5_rule.tcl
+source flow/stage_checks.tcl
+source flow/read_layout.tcl
+
+# The tree is built and timing repaired in OpenROAD. The router's own estimates lead nets in the SRAM
+# channels round the column: its tree of the slice came out with 5.0 to 7.5 ns of latency, 2.5 ns of
+# skew and 110 mm of wire, and its repair saw paths that extraction later met as -24 ns misses.
+read_layout $::env(RESULTS)/8_place.def
+source flow/route_settings.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The SRAMs are clocked ahead of their wrapper registers, which gives their inputs part of the hold
+# they need and their read data more of the cycle. Their clock pins leave the clock net before the tree
+# is built and are hung on it afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        error "[$inst getName] has no connected clock pin"
+    }
+    dict set sram_clocks $inst [list [[lindex $pins 0] getNet] $pins]
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the clock: [llength [concat {*}[lmap {inst entry} $sram_clocks {lindex $entry 1}]]]"
+
+# Cells placed before the tree keep their places: legalizing the tree and hold cells otherwise pushed
+# the SRAMs' tie cells out of the full channels, hundreds of microns from their pins.
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed_before $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+}
+
+# CLOCK TREES
+# Buffers only, so that a tap anywhere on a branch has the clock's polarity. The Liberty's fanout limit
+# of 8 binds the tree as well. Nets above the leaves get the double-spacing rule and stay on Metal4
+# and Metal5 by the layer setting.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 150 -apply_ndr full
+
+# WIDE TREE NETS
+# The tree builder gives the root of a gated branch up to 16 loads. Each such net is split into groups
+# of at most 8 by position, every group behind a buffer of the driver's kind, so the branches stay
+# balanced.
+proc clock_net_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set split_nets 0
+foreach net [$block getNets] {
+    set loads [clock_net_loads $net]
+    if {[$net getSigType] ne "CLOCK" || [llength $loads] <= 8} {
+        continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "[$net getName]_split_$group"
+        set buffer [odb::dbInst_create $block $master $name]
+        set x 0
+        set y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] member_x member_y
+            incr x $member_x
+            incr y $member_y
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    incr split_nets
+}
+puts "Clock nets split to the fanout limit: $split_nets"
+
+# SRAM CLOCK TAPS
+# Each SRAM takes its clock through a buffer of its own at its clock pins, from the branch two levels
+# above the leaf that clocks most of its wrapper registers. It then sees the clock about one buffer
+# and one leaf wire earlier than they do.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+}
+
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+dict for {sram entry} $sram_clocks {
+    lassign $entry clock_net pins
+    set wrapper [regsub {\.(u|g)_macro.*$} [$sram getName] {}]
+    set leaf_nets [dict create]
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [string first "$wrapper." [$inst getName]] == 0} {
+            dict incr leaf_nets [[$clock_pin getNet] getName]
+        }
+    }
+    if {![dict size $leaf_nets]} {
+        error "no wrapper registers found for [$sram getName]"
+    }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]]
+
+    # climb two buffers where the branch has room for one more load, else one
+    set tap $leaf
+    foreach step {1 2} {
+        set driver [driver_of $tap]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set above [input_net $driver]
+        if {[load_count $above] >= 8} {
+            break
+        }
+        set tap $above
+    }
+    if {$tap eq $leaf} {
+        puts "Warning: [$sram getName] is clocked from its registers' own leaf [$leaf getName]"
+    }
+
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set name "sram_clock_tap_[regsub -all {[^A-Za-z0-9]+} $wrapper _]"
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $output
+    foreach iterm $pins {
+        $iterm connect $output
+    }
+    puts [format "%s: tapped from %s (%d loads), its registers' leaf is %s" [$sram getName] [$tap getName] \
+        [load_count $tap] [$leaf getName]]
+}
+global_connect
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_constraints
+
+# TIMING REPAIR
+# Setup first, then hold with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
+estimate_parasitics -placement
+puts [format "Before repair: setup %.3f (TNS %.3f) ns at the slow corner, hold %.3f (TNS %.3f) ns at the fast one" {*}[corner_slacks]]
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+puts [format "After repair: setup %.3f (TNS %.3f) ns at the slow corner, hold %.3f (TNS %.3f) ns at the fast one" {*}[corner_slacks]]
+
+# LEGAL PLACEMENT
+# Only the tree's buffers, the cells that it or the repair added, resized or moved, as far as the nearest free sites where the SRAM
+# channels are full; the others stay locked.
+dict for {inst state} $placed_before {
+    if {[$inst getPlacementStatus] eq "PLACED" && [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq $state} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {1000 1000}
+dict for {inst state} $placed_before {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+check_macros
+check_supplies
+
+# TREE CHECKS
+# Every clock net drives at most 8 pins, and so does every net of scan_en's buffer tree.
+set faults {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [load_count $net] > 8} {
+        lappend faults "[$net getName] ([load_count $net])"
+    }
+}
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_loads 0
+for {set i 0} {$i < [llength $scan_nets]} {incr i} {
+    set net [lindex $scan_nets $i]
+    if {[load_count $net] > 8} {
+        lappend faults "[$net getName] ([load_count $net])"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend scan_nets [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+        } elseif {[$iterm isInputSignal]} {
+            incr scan_loads
+        }
+    }
+}
+puts "scan_en: [llength $scan_nets] nets in its tree, $scan_loads pins at its ends"
+if {[llength $faults]} {
+    error "nets over the fanout limit of 8: [lrange $faults 0 9]"
+}
+estimate_parasitics -placement
+report_clock_skew
+puts [format "Placed with the tree: setup %.3f (TNS %.3f) ns at the slow corner, hold %.3f (TNS %.3f) ns at the fast one" {*}[corner_slacks]]
+
+write_db $::env(RESULTS)/9_cts.odb
+write_def $::env(RESULTS)/9_cts.def
