@@ -2,7 +2,7 @@ Slice: route and first whole sign-off
 =====================================
 
 The slice on the RTL of e272b02, laid out by the flow of 52e4164, routed to
-``14_fill`` and signed off whole (eight checks' worth of cores, 27 minutes,
+``14_fill`` and signed off whole (six cores, 27 minutes,
 most of it DRC).
 
 Route
