@@ -74,7 +74,7 @@ or layout run that covers it.
        neighbors 7.56 um away. The rule script checks supply shapes.
      - rule report on the routed databases of both levels, signoff grid and
        ir
-     - open
+     - slice: the rule report finds no Metal5 shape on a reserved track (143,001 shapes, supply included), and sign-off's grid and ir pass with 0.036% drop; top not yet routed
    * - A channel used by both the pointer table (201 nets) and a slot SRAM
        needs about 264 tracks where a 45 um channel offers about 175, and
        nets cannot climb to Metal5 over the SRAMs.
@@ -85,7 +85,7 @@ or layout run that covers it.
        The slot SRAMs sit flush with the logic side, leaving a 99 um strip
        for climbs to Metal5.
      - the slice's global-route congestion map, no overflow in any channel
-     - open
+     - slice: the channels overflowed behind the tree and hold cells at 20 and 45 um and were widened to 30 and 56 um; global route then leaves 693 cells over adjusted capacity in the pin rows and detailed route closes with no violation
    * - SRAM input hold at the fast corner was taken as 0.34 ns. The fast
        Liberty gives up to 0.64 ns at large clock slew and about 0.41 ns on
        data and mask at small slew.
@@ -95,7 +95,7 @@ or layout run that covers it.
        Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
        channel rows for delay cells.
      - hold at the fast corner after the tree, on the slice and flat
-     - open
+     - slice: fast-corner hold +0.060 ns in sign-off, with the SRAMs clocked 0.08 to 0.13 ns ahead of their wrappers, not the planned 0.15; flat timing not yet run
    * - The pointer table's write mask was tied. Writing flow 2's field then
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor
