@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include model/model.mk
+-include flow/eco.mk
 -include flow/physical.mk
 -include checks/checks.mk
 

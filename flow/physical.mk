@@ -78,6 +78,11 @@ endef
 $(eval $(call report_rule,arq_slice))
 $(eval $(call report_rule,arq_top))
 
+# FINAL STAGE
+# Views, GDS, netlist, parasitics and the routed report of each level come from FINAL_LEVEL; an ECO make
+# include read ahead of this file can name a later stage.
+$(foreach level,$(LEVELS),$(eval FINAL_$(level) ?= 14_fill))
+
 # VIEWS
 # The abstract and the timing views of a routed level, one corner a session, from the functional
 # constraints with the clock ports undriven (sdc_for_views), on the parasitics extracted for that corner.
@@ -86,7 +91,7 @@ $(BUILD)/%/views.sdc: $(call content_stamp,views_sdc,,VIEWS_SDC_LINES)
 VIEWS_SDC_LINES = set constraint_mode func$(newline)set sdc_for_views 1$(newline)source constraints/$*.sdc$(newline)
 
 define view_rule
-$(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/14_fill.odb $(BUILD)/$(1)/14_fill_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
+$(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
 	$(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
 endef
@@ -104,16 +109,16 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 PLACE_arq_slice := $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/8_place.checked \
     $(BUILD)/arq_slice/8_place.slack.rpt
 PLACE_arq_top := $(BUILD)/arq_top/8_place.odb $(BUILD)/arq_top/8_place.checked $(BUILD)/arq_top/8_place.slack.rpt
-ROUTE_arq_slice := $(BUILD)/arq_slice/14_fill.odb $(BUILD)/arq_slice/14_fill.def $(BUILD)/arq_slice/14_fill.timing.rpt \
-    $(BUILD)/arq_slice/14_fill.func.rpt
+ROUTE_arq_slice := $(BUILD)/arq_slice/14_fill.odb $(BUILD)/arq_slice/14_fill.def $(BUILD)/arq_slice/$(FINAL_arq_slice).timing.rpt \
+    $(BUILD)/arq_slice/$(FINAL_arq_slice).func.rpt
 ROUTE_arq_top := $(BUILD)/arq_top/14_fill.odb $(BUILD)/arq_top/14_fill.def $(BUILD)/arq_top/14_fill.timing.rpt \
     $(BUILD)/arq_top/14_fill.func.rpt
 VIEWS_arq_slice := $(BUILD)/arq_slice/arq_slice.lef $(foreach corner,slow typ fast,$(BUILD)/arq_slice/arq_slice_$(corner).lib \
-    $(BUILD)/arq_slice/14_fill_$(corner).spef) $(BUILD)/arq_slice/14_fill.v
+    $(BUILD)/arq_slice/$(FINAL_arq_slice)_$(corner).spef) $(BUILD)/arq_slice/$(FINAL_arq_slice).v
 GDS_arq_slice := $(BUILD)/arq_slice/arq_slice.gds
 GDS_arq_top := $(BUILD)/arq_top/arq_top.gds
-$(foreach level,$(LEVELS),$(eval NETLIST_$(level) := $(BUILD)/$(level)/14_fill.v))
-$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval SPEF_$(level)_$(corner) := $(BUILD)/$(level)/14_fill_$(corner).spef)))
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) := $(BUILD)/$(level)/$(FINAL_$(level)).v))
+$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval SPEF_$(level)_$(corner) := $(BUILD)/$(level)/$(FINAL_$(level))_$(corner).spef)))
 CI_LAYOUT := $(BUILD)/arq_slice/5_global.odb $(BUILD)/arq_slice/5_global.checked \
     $(BUILD)/arq_slice/equivalence_global/passed
 
@@ -160,18 +165,18 @@ $(eval $(call route_rules,arq_top))
 # OpenROAD extracts the filled layout with the kit's rules, writes each corner's SPEF and reports setup
 # at the slow corner, hold at the fast one, clock latency and the SRAMs' clock lead, slew and load.
 define route_report_rule
-$(BUILD)/$(1)/14_fill.timing.rpt $(BUILD)/$(1)/14_fill_slow.spef $(BUILD)/$(1)/14_fill_typ.spef $(BUILD)/$(1)/14_fill_fast.spef &: $(call content_stamp,$(1).route_report,flow/route_report.tcl flow/read_layout.tcl flow/metal5_rule.tcl $(BUILD)/$(1)/14_fill.def $(BUILD)/$(1)/1_synth.sdc $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) REPORT_DEF=$(BUILD)/$(1)/14_fill.def REPORT_STEM=$(BUILD)/$(1)/14_fill \
+$(BUILD)/$(1)/$(FINAL_$(1)).timing.rpt $(BUILD)/$(1)/$(FINAL_$(1))_slow.spef $(BUILD)/$(1)/$(FINAL_$(1))_typ.spef $(BUILD)/$(1)/$(FINAL_$(1))_fast.spef &: $(call content_stamp,$(1).route_report,flow/route_report.tcl flow/read_layout.tcl flow/metal5_rule.tcl $(BUILD)/$(1)/$(FINAL_$(1)).def $(BUILD)/$(1)/1_synth.sdc $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) REPORT_DEF=$(BUILD)/$(1)/$(FINAL_$(1)).def REPORT_STEM=$(BUILD)/$(1)/$(FINAL_$(1)) \
 	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" BLOCK_LIBS_TYP="$(BLOCK_LIBS_TYP_$(1))" \
-	BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/route_report.tcl >$(BUILD)/$(1)/14_fill.report.log 2>&1
+	BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/route_report.tcl >$(BUILD)/$(1)/$(FINAL_$(1)).report.log 2>&1
 
-$(BUILD)/$(1)/14_fill.func.rpt $(BUILD)/$(1)/14_fill.shift.rpt &: $(call content_stamp,$(1).mode_timing,flow/mode_timing.tcl flow/read_layout.tcl $(BUILD)/$(1)/14_fill.def $(foreach corner,slow typ fast,$(BUILD)/$(1)/14_fill_$(corner).spef) $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
-	rm -f $(BUILD)/$(1)/14_fill.func.rpt* $(BUILD)/$(1)/14_fill.shift.rpt*
+$(BUILD)/$(1)/$(FINAL_$(1)).func.rpt $(BUILD)/$(1)/$(FINAL_$(1)).shift.rpt &: $(call content_stamp,$(1).mode_timing,flow/mode_timing.tcl flow/read_layout.tcl $(BUILD)/$(1)/$(FINAL_$(1)).def $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(FINAL_$(1))_$(corner).spef) $(SDC_FILES_$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),RUN_TIMER $(ROUTE_SETTINGS) TYP_LIB_FILES)
+	rm -f $(BUILD)/$(1)/$(FINAL_$(1)).func.rpt* $(BUILD)/$(1)/$(FINAL_$(1)).shift.rpt*
 	for mode in func shift; do for corner in slow typ fast; do \
-	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DEF=$(BUILD)/$(1)/14_fill.def REPORT_STEM=$(BUILD)/$(1)/14_fill \
+	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner REPORT_DEF=$(BUILD)/$(1)/$(FINAL_$(1)).def REPORT_STEM=$(BUILD)/$(1)/$(FINAL_$(1)) \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" BLOCK_LIBS_TYP="$(BLOCK_LIBS_TYP_$(1))" \
 	    BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/mode_timing.tcl \
-	    >$(BUILD)/$(1)/14_fill.$$$$mode.$$$$corner.log 2>&1 || exit 1; \
+	    >$(BUILD)/$(1)/$(FINAL_$(1)).$$$$mode.$$$$corner.log 2>&1 || exit 1; \
 	done; done
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_report_rule,$(level))))
@@ -180,9 +185,9 @@ $(foreach level,$(LEVELS),$(eval $(call route_report_rule,$(level))))
 # The filled layout streamed with the kit's layer map and merged with the kit's cell and SRAM layouts,
 # and at the top with the slice's GDS.
 define gds_rule
-$(BUILD)/$(1)/$(1).gds: $(call content_stamp,$(1).gds,flow/gds.py $(BUILD)/$(1)/14_fill.def $(BLOCK_LEFS_$(1)) $(BLOCK_GDS_$(1)),TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES ADDITIONAL_GDS PYTHON_EXE)
+$(BUILD)/$(1)/$(1).gds: $(call content_stamp,$(1).gds,flow/gds.py $(BUILD)/$(1)/$(FINAL_$(1)).def $(BLOCK_LEFS_$(1)) $(BLOCK_GDS_$(1)),TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES ADDITIONAL_GDS PYTHON_EXE)
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
-	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/14_fill.def $$@
+	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_GDS="$(BLOCK_GDS_$(1))" $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/$(FINAL_$(1)).def $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
@@ -191,11 +196,12 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SOURCES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds $(BUILD)/$(level)/$(level).lef \
     $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib) \
-    $(foreach corner,slow typ fast,$(BUILD)/$(level)/14_fill_$(corner).spef) $(BUILD)/$(level)/14_fill.v \
+    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(FINAL_$(level))_$(corner).spef) $(BUILD)/$(level)/$(FINAL_$(level)).v \
     constraints/$(level).sdc constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
-HANDOFF_FILES := $(foreach path,$(HANDOFF_SOURCES),$(HANDOFF)/$(subst 14_fill,$(word 2,$(subst /, ,$(path))),$(notdir $(path))))
+handoff_name = $(notdir $(if $(FINAL_$(word 2,$(subst /, ,$(1)))),$(subst $(FINAL_$(word 2,$(subst /, ,$(1)))),$(word 2,$(subst /, ,$(1))),$(1)),$(1)))
+HANDOFF_FILES := $(foreach path,$(HANDOFF_SOURCES),$(HANDOFF)/$(call handoff_name,$(path)))
 define handoff_rule
-$(HANDOFF)/$(subst 14_fill,$(word 2,$(subst /, ,$(1))),$(notdir $(1))): $(1)
+$(HANDOFF)/$(call handoff_name,$(1)): $(1)
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
 endef
