@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/arq_slice/1_synth.v"
-def = "build/arq_slice/14_fill.def"
+def = "build/arq_slice/17_eco.def"
 gds = "build/arq_slice/arq_slice.gds"
 
 [[mode]]
@@ -44,3 +44,46 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase request and acknowledge between the ring node's two sides, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_data", "u_ring_node.request_address"]
+reason = "request fields are loaded before the request rises and held until the acknowledge is seen, and the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_status", "u_ring_node.stored_data"]
+reason = "the response is held while the acknowledge is high, and the ring side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset from the top, asserted at once and released through the slice's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring reset from the top, asserted at once and released through the slice's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2"]
+reason = "the ring side sees the core reset at once, through a reset synchronizer on ring_clk, and answers requests with status 1 until it is released"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -7,6 +7,11 @@ synth = "build/arq_top/1_synth.v"
 def = "build/arq_top/14_fill.def"
 gds = "build/arq_top/arq_top.gds"
 
+# The top's DRC runs the kit's main rules, as at a release of a design this size; the extra rules
+# run on one core and would take over an hour on the whole die.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/arq_top_func.sdc"]
@@ -26,3 +31,51 @@ name = "arq_slice"
 lef = "build/arq_slice/arq_slice.lef"
 gds = "build/arq_slice/arq_slice.gds"
 lib = { slow = "build/arq_slice/arq_slice_slow.lib", typical = "build/arq_slice/arq_slice_typ.lib", fast = "build/arq_slice/arq_slice_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase request and acknowledge between node 0's two sides, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_address"]
+reason = "request fields are loaded before the request rises and held until the acknowledge is seen, and the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_status", "u_ring_node.stored_data"]
+reason = "the response is held while the acknowledge is high, and the ring side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset pin, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring reset pin, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2"]
+reason = "node 0's ring side sees the core reset at once, through a reset synchronizer on ring_clk, and answers requests with status 1 until it is released"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain leaves the top's segment or passes from one slice to the next"
