@@ -49,8 +49,75 @@ foreach inst [$block getInsts] {
 # of 8 binds the tree as well. Nets above the leaves get the double-spacing rule and stay on Metal4
 # and Metal5 by the layer setting.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 150 -apply_ndr full
+set tree_options [list -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 150 -apply_ndr full]
+
+# A level with hardened blocks takes no dummy loads at the leaves: the tree builder found no layout
+# for them there (CTS-0118).
+set hardened_blocks [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
+}]
+if {[llength $hardened_blocks]} {
+    lappend tree_options -dont_use_dummy_load
+}
+
+# The top's spine is some 60% full and fuller still beside the slices' pins: a tree of 1,366 buffers of
+# the largest kind did not fit there. Its branches take a buffer of half that size, its leaves a quarter,
+# and repeaters stand twice as far apart.
+if {[llength $hardened_blocks]} {
+    lset tree_options [expr {[lsearch -exact $tree_options -distance_between_buffers] + 1}] 300
+    lappend tree_options -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
+}
+
+# BLOCKS AND THEIR HALOS
+# Placement blockages over each hardened block and the channel round it keep tree and repair buffers
+# out. Cells that the tree builder still puts outside the rows (some of them over the slices, where
+# no row can take them) are moved onto the nearest row edge, so the legalizer only has to spread them
+# along the rows.
+set block_halo [to_dbu 20.16]
+foreach inst $hardened_blocks {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $block_halo}] [expr {[$box yMin] - $block_halo}] \
+        [expr {[$box xMax] + $block_halo}] [expr {[$box yMax] + $block_halo}]
+}
+
+proc rows_box {} {
+    set rows [[ord::get_db_block] getRows]
+    set box [[lindex $rows 0] getBBox]
+    set limits [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach row $rows {
+        set box [$row getBBox]
+        lassign $limits x_min y_min x_max y_max
+        set limits [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+            [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
+    }
+    return $limits
+}
+
+proc move_into_rows {} {
+    lassign [rows_box] x_min y_min x_max y_max
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED NONE UNPLACED}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set new_x [expr {min(max($x, $x_min), $x_max - [$master getWidth])}]
+        set new_y [expr {min(max($y, $y_min), $y_max - [$master getHeight])}]
+        if {$new_x != $x || $new_y != $y} {
+            $inst setLocation $new_x $new_y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    return $moved
+}
+
+clock_tree_synthesis {*}$tree_options
+if {[llength $hardened_blocks]} {
+    puts "Tree cells moved into the rows: [move_into_rows]"
+}
 
 # WIDE TREE NETS
 # The tree builder gives the root of a gated branch up to 16 loads. Each such net is split into groups
@@ -198,6 +265,12 @@ puts [format "After repair: setup %.3f (TNS %.3f) ns at the slow corner, hold %.
 # LEGAL PLACEMENT
 # Only the tree's buffers, the cells that it or the repair added, resized or moved, as far as the nearest free sites where the SRAM
 # channels are full; the others stay locked.
+# At a level with hardened blocks every cell may move: there the tree buffers stand in clusters, and
+# with the other cells locked the legalizer searched for minutes through gaps narrower than a buffer.
+if {[llength $hardened_blocks]} {
+    puts "Repair cells moved into the rows: [move_into_rows]"
+    set placed_before [dict create]
+}
 dict for {inst state} $placed_before {
     if {[$inst getPlacementStatus] eq "PLACED" && [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq $state} {
         $inst setPlacementStatus LOCKED
@@ -210,7 +283,10 @@ dict for {inst state} $placed_before {
     }
 }
 check_placement -verbose
-check_macros
+# Read from DEF, a level's core is the box of its rows, which at the top holds the spine alone.
+if {![llength $hardened_blocks]} {
+    check_macros
+}
 check_supplies
 
 # TREE CHECKS

@@ -32,7 +32,7 @@ set slice_width [to_microns [$slice_master getWidth]]
 set slice_height [to_microns [$slice_master getHeight]]
 
 # SPINE AREA
-# The top's own cells, flops counted at the size of their scan twins, at 56% of the spine.
+# The top's own cells, flops counted at the size of their scan twins, at 50% of the spine.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -49,10 +49,11 @@ foreach inst [$block getInsts] {
 # DIE
 # Two columns of two slices about the spine, with 20.16 um channels between the slices and to the die's
 # edge. Every slice starts on a reservation period and a whole site, and the spine holds the top's cells
-# at 56% in rows that keep one channel from each column.
+# at 50% in rows that keep one channel from each column. At 56% the clock tree, hold buffers and the
+# diodes at the slices' pins took the rows beside the slices over 100%, and the legalizer failed.
 set site_width 0.48
 set row_height 3.78
-set utilization 0.56
+set utilization 0.50
 set channel 20.16
 set south_y $channel
 set north_y [period_above [expr {$south_y + $slice_height + $channel}]]

@@ -172,6 +172,36 @@ dict for {chain flops} $chains {
     puts [format "Chain %d: %d flops, from scan_in\[%d\] to %s" $chain [llength $flops] $chain $end]
 }
 
+# The slice that drives a net by its scan output, through the buffers that placement put between slices
+proc scan_output_partition {net chain} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_out\[$chain\]"} {
+            return $inst
+        }
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [scan_output_partition [[$inst findITerm A] getNet] $chain]
+        }
+    }
+    return ""
+}
+
+# a latch between slices starts in the rows nearest the receiving slice's pin
+proc nearest_row_point {point} {
+    lassign $point x y
+    set rows [[ord::get_db_block] getRows]
+    set box [[lindex $rows 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    foreach row $rows {
+        set box [$row getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    return [list [expr {min(max($x, $x_min), $x_max - [to_dbu 10])}] [expr {min(max($y, $y_min), $y_max - [to_dbu 10])}]]
+}
+
 # At the top, each slice's scan outputs reach the next slice through lockup latches, and the last
 # slice's leave by the scan_out ports.
 set partitions [lmap inst [$block getInsts] {
@@ -181,11 +211,10 @@ foreach inst $partitions {
     for {set chain 0} {$chain <= $ring_chain} {incr chain} {
         set input [$inst findITerm "scan_in\[$chain\]"]
         set net [$input getNet]
-        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
-            set upstream [$driver getInst]
+        set upstream [expr {$net eq "NULL" ? "" : [scan_output_partition $net $chain]}]
+        if {$upstream ne ""} {
             set clock [[$upstream findITerm [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]] getNet]
-            insert_lockup "scan_lockup_[$inst getName]_$chain" $net $clock $input [centre $input]
+            insert_lockup "scan_lockup_[$inst getName]_$chain" $net $clock $input [nearest_row_point [centre $input]]
             puts "Chain $chain: lockup latch from [$upstream getName] to [$inst getName]"
         }
         set output [$inst findITerm "scan_out\[$chain\]"]
