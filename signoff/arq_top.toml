@@ -71,9 +71,9 @@ reason = "node 0's ring side sees the core reset at once, through a reset synchr
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the chains enter each slice through a lockup latch"
 
 [[allow]]
 what = "latch"
