@@ -74,7 +74,7 @@ or layout run that covers it.
        neighbors 7.56 um away. The rule script checks supply shapes.
      - rule report on the routed databases of both levels, signoff grid and
        ir
-     - slice: the rule report finds no Metal5 shape on a reserved track (143,001 shapes, supply included), and sign-off's grid and ir pass with 0.036% drop; top not yet routed
+     - the rule report finds no Metal5 shape on a reserved track in the routed slice (144,089 shapes) or top (111,874), supply included, and sign-off's grid and ir pass at both levels (slice 0.032% drop)
    * - A channel used by both the pointer table (201 nets) and a slot SRAM
        needs about 264 tracks where a 45 um channel offers about 175, and
        nets cannot climb to Metal5 over the SRAMs.
@@ -95,7 +95,7 @@ or layout run that covers it.
        Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
        channel rows for delay cells.
      - hold at the fast corner after the tree, on the slice and flat
-     - slice: fast-corner hold +0.060 ns in sign-off, with the SRAMs clocked 0.08 to 0.13 ns ahead of their wrappers, not the planned 0.15; flat timing not yet run
+     - slice: fast-corner hold +0.092 ns in sign-off, with the SRAMs clocked 0.08 to 0.13 ns ahead of their wrappers, not the planned 0.15; flat timing fails (hold -2.192 ns) on the top's tree, which leaves out the slices' insertion delay
    * - The pointer table's write mask was tied. Writing flow 2's field then
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor

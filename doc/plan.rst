@@ -1144,3 +1144,47 @@ and its pointer row of 80 bits would need a second 64x64 SRAM in every slice,
 24 SRAMs instead of 20. Three flows would take the slice further from its
 estimate. Four is therefore nearest at both levels, and no function was
 added or cut to move the counts.
+
+As built
+~~~~~~~~
+
+The layout moved from the derived figures above where routing asked for it.
+The figures are those of commit 53bb4f5's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derived
+     - As built
+     - Why
+   * - Slice core
+     - 1,627.20 x 1,084.86 um
+     - 1,638.72 x 1,092.42 um
+     - wider channels, same 1.5:1
+   * - Pointer-table and pair channels
+     - 26 and 50 um
+     - 30 and 56 um
+     - the channels overflowed behind the tree and hold cells
+   * - Slice utilization
+     - 56%
+     - 53.9% at placement, 57.5% after tree and repair
+     - the SRAM column sets the height, and the first synthesis gave 13,269
+       cells against 16,000
+   * - Keep-out beside each SRAM's logic edge
+     - two sites
+     - 3.44 um
+     - n-well spacing to the SRAMs' wells
+   * - Spine rows
+     - 244.80 um at 56%
+     - 339 um at 50%
+     - the top's clock tree could not be legalized beside the slices at 56%
+   * - Die
+     - 3,558.72 x 2,251.20 um
+     - 3,716.64 x 2,268.00 um
+     - wider spine
+   * - Lockup latches
+     - in the slices
+     - at the top, 9 before slice 0 and 27 between slices
+     - inside the slice, ``scan_out`` waited for the falling edge and missed
+       its budget by 1.4 ns
