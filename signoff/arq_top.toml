@@ -71,9 +71,9 @@ reason = "node 0's ring side sees the core reset at once, through a reset synchr
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the chains enter each slice through a lockup latch"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 [[allow]]
 what = "latch"
