@@ -64,3 +64,36 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - not run
      - 1,692,200
      - `platform LEF <03-signoff-platform-lef.rst>`_
+   * - 5
+     - 52e4164
+     - slice
+     - whole sign-off
+     - +0.726
+     - 0
+     - +0.060
+     - none
+     - 559 (DRC deck)
+     - 1,790,200
+     - `slice first sign-off <07-slice-first-signoff.rst>`_
+   * - 6
+     - 1f3989b
+     - slice
+     - ECO, whole sign-off
+     - +0.703
+     - 0
+     - +0.092
+     - none
+     - 284 (DRC deck)
+     - 1,790,200
+     - `slice ECO <08-slice-eco.rst>`_, `whole sign-off <10-whole-signoff.rst>`_
+   * - 7
+     - 53bb4f5
+     - top
+     - route, whole sign-off
+     - -0.827
+     - -11.05
+     - +0.050
+     - none
+     - not finished
+     - 8,429,300
+     - `top route <09-top-route.rst>`_, `whole sign-off <10-whole-signoff.rst>`_
