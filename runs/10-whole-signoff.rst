@@ -43,7 +43,8 @@ Top
 
 Passed: lock, size, design, structure, placement, crossings, grid, bench,
 parasitics, corners, coverage, exceptions, constrained, sdc, macros, power,
-gatesim, ir (0.06% on VDD, 0.05% on VSS) and routing. @DRC@
+gatesim, ir (0.06% on VDD, 0.05% on VSS), routing and mutants. DRC was
+still running on the whole die when this record was written.
 
 The slack miss is the ACK builder's entry path (09-top-route.rst). The scan
 inputs of the slices are driven by lockup latches after stitching, and the
