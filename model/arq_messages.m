@@ -67,7 +67,7 @@ var
   entry_valid : boolean;
   entry_start : sequence_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function ssn_of(sequence : sequence_t) : ssn_t;
 begin

@@ -103,7 +103,7 @@ var
   slot_ssn : array [slot_t] of ssn_t;
   expected : array [flow_t] of ssn_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function distance(ssn : ssn_t; base : ssn_t) : ssn_t;
 begin
