@@ -93,8 +93,12 @@ module arq_ack_builder (
     wire             flows_left = |payload_flows;
     wire             entry_load = beat_taken && (beat_header || beat_bitmap) && flows_left;
 
-    // next listed flow, lowest global number first
-    wire [FLOWS-1:0] entry_select = payload_flows & (~payload_flows + 1'b1);
+    // NEXT LISTED FLOW
+    // The lowest flow left in payload_flows is kept one-hot in a register of its own, so that the
+    // entry read starts from a register rather than from a carry chain over all flows.
+    reg  [FLOWS-1:0] entry_select;
+    wire [FLOWS-1:0] flows_later = payload_flows & ~entry_select;
+    wire [FLOWS-1:0] select_later = flows_later & (~flows_later + 1'b1);
 
     // MIRROR AND COUNTS
     wire [FLOWS-1:0] good_events;
@@ -172,6 +176,7 @@ module arq_ack_builder (
 
     // HEADER FIELDS
     wire [FLOWS-1:0] flows_now = listed | goods_q;
+    wire [FLOWS-1:0] select_now = flows_now & (~flows_now + 1'b1);
     wire [8:0]       merged_sum = {1'b0, merged} + {6'd0, frame_ends_q};
     wire [7:0]       frame_ends_total = merged_sum[8] ? 8'hFF : merged_sum[7:0];
     reg  [4:0]       listed_total;
@@ -228,6 +233,7 @@ module arq_ack_builder (
             header_frame_ends <= 8'd0;
             listed <= {FLOWS{1'b0}};
             payload_flows <= {FLOWS{1'b0}};
+            entry_select <= {FLOWS{1'b0}};
             pending <= 1'b0;
             merged <= 8'd0;
         end else if (payload_start) begin
@@ -239,6 +245,7 @@ module arq_ack_builder (
             header_frame_ends <= frame_ends_total;
             listed <= {FLOWS{1'b0}};
             payload_flows <= flows_now;
+            entry_select <= select_now;
             pending <= 1'b0;
             merged <= 8'd0;
         end else begin
@@ -253,7 +260,8 @@ module arq_ack_builder (
                 beat_header <= 1'b0;
                 beat_bitmap <= 1'b0;
                 beat_last <= 1'b0;
-                payload_flows <= payload_flows & ~entry_select;
+                payload_flows <= flows_later;
+                entry_select <= select_later;
             end else if (beat_taken && !beat_header && !beat_bitmap) begin
                 beat_bitmap <= 1'b1;
                 beat_last <= !flows_left;
