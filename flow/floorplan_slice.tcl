@@ -37,11 +37,15 @@ foreach inst [concat $pointer_tables $slot_srams] {
 }
 
 # SRAM SIZES AND CHANNELS
-# 30 um of channel for the pointer table and 56 um for each pair of slot SRAMs. At 20 and 45 um the
-# global route overflowed in all three channels and along their SRAM edges (over 2,800 tracks past 115%
-# behind the clock tree and hold cells); the column then sets the core's height.
-set pointer_channel 30.0
-set pair_channel 56.0
+# 20 um of channel for the pointer table, 52 um for pair 0 and 47 um for pair 1, so that the column fits
+# the 283 rows that give 56% once placed. Pair 0's channel is the wider because the two pairs' write data
+# registers share their inputs and the placer puts pair 1's among pair 0's (46 of 74 in pair 0's channel
+# at 57 um), whose outputs then cross both channels. With 50.7 um for each pair, pair 0's channel held
+# 2,650 tracks of global-route excess against 1,890 in pair 1's, and most of the detailed router's
+# violations, at its mouth and its west end. At 20 um for the pointer table and 45 um for the pairs,
+# global route overflowed in all three channels.
+set pointer_channel 20.0
+set pair_channels {52.0 47.0}
 set pointer_width [to_microns [[$pointer_table getMaster] getWidth]]
 set pointer_height [to_microns [[$pointer_table getMaster] getHeight]]
 set slot_width [to_microns [[[lindex $slot_srams 0] getMaster] getWidth]]
@@ -74,7 +78,8 @@ set aspect 1.5
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set column_height [expr {$pointer_channel + $pointer_height + 4 * $slot_height + 2 * $pair_channel + 3 * $reserved_period}]
+set column_height [expr {$pointer_channel + $pointer_height + 4 * $slot_height + [lindex $pair_channels 0] + \
+    [lindex $pair_channels 1] + 3 * $reserved_period}]
 set area_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set column_rows [expr {int(ceil($column_height / $row_height))}]
 set rows [expr {max($area_rows, $column_rows)}]
@@ -101,19 +106,23 @@ puts [format "Utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($co
 # SRAM COLUMN
 # From the south: pointer-table channel, pointer table (pins down), slot SRAM 0 (pins up) back to back with
 # it, pair 0's channel, slot SRAMs 1 (pins down) and 2 (pins up) back to back, pair 1's channel, slot SRAM 3
-# (pins down) flush with the core's north edge. The two pair channels share the height that is left. Every
+# (pins down) flush with the core's north edge. Pair 0's channel takes the height that is left. Every
 # SRAM starts on a reservation period, so that one stripe offset fits all of them in the grid.
 set core_top [expr {$core_y + $core_height}]
 set pointer_y [period_above [expr {$core_y + $pointer_channel}]]
 set slot_y0 [period_above [expr {$pointer_y + $pointer_height}]]
 set slot_y3 [period_below [expr {$core_top - $slot_height}]]
-set pair_gap [expr {[period_above $slot_height] - $slot_height}]
+# Slot SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1), which
+# their outlines reach.
+set well_gap 1.8
+set pair_gap [expr {[period_above [expr {$slot_height + $well_gap}]] - $slot_height}]
 set between [expr {$slot_y3 - $slot_y0 - $slot_height - 2 * $slot_height - $pair_gap}]
-if {$between < 2 * $pair_channel} {
-    error [format "core is %.2f um short of the SRAM column" [expr {2 * $pair_channel - $between}]]
+set least [expr {[lindex $pair_channels 0] + [lindex $pair_channels 1]}]
+if {$between < $least} {
+    error [format "core is %.2f um short of the SRAM column" [expr {$least - $between}]]
 }
-set slot_y1 [period_above [expr {$slot_y0 + $slot_height + $between / 2}]]
-set slot_y2 [expr {$slot_y1 + $slot_height + $pair_gap}]
+set slot_y2 [period_below [expr {$slot_y3 - [lindex $pair_channels 1] - $slot_height}]]
+set slot_y1 [expr {$slot_y2 - $slot_height - $pair_gap}]
 puts [format "Channels: pointer table %.2f um, pair 0 %.2f um, pair 1 %.2f um" \
     [expr {$pointer_y - $core_y}] [expr {$slot_y1 - $slot_y0 - $slot_height}] \
     [expr {$slot_y3 - $slot_y2 - $slot_height}]]

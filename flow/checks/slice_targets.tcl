@@ -42,7 +42,10 @@ if {[llength $pointer] != 1 || [llength $slots] != 4} {
     if {$pointer_channel < 18 || $pair0_channel < 45 || $pair1_channel < 45} {
         lappend column_faults [format "channels %.2f, %.2f and %.2f um" $pointer_channel $pair0_channel $pair1_channel]
     }
-    if {$pointer_gap > $reserved_period || $pair_gap > $reserved_period} {
+    # back to back: the 1.8 um p-well that NW.b1 wants between two SRAMs' n-wells, rounded up to the
+    # reservation period
+    set back_to_back [expr {1.8 + $reserved_period}]
+    if {$pointer_gap > $back_to_back || $pair_gap > $back_to_back} {
         lappend column_faults [format "pairs %.2f and %.2f um apart, not back to back" $pointer_gap $pair_gap]
     }
     if {[[lindex $box 0] xMin] != [$core xMin]} {
