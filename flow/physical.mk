@@ -92,7 +92,7 @@ VIEWS_SDC_LINES = set constraint_mode func$(newline)set sdc_for_views 1$(newline
 
 define view_rule
 $(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) FINAL_STAGE=$(FINAL_$(1)) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
 	$(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),slow,SLOW)))
@@ -111,8 +111,8 @@ PLACE_arq_slice := $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/8_place.che
 PLACE_arq_top := $(BUILD)/arq_top/8_place.odb $(BUILD)/arq_top/8_place.checked $(BUILD)/arq_top/8_place.slack.rpt
 ROUTE_arq_slice := $(BUILD)/arq_slice/14_fill.odb $(BUILD)/arq_slice/14_fill.def $(BUILD)/arq_slice/$(FINAL_arq_slice).timing.rpt \
     $(BUILD)/arq_slice/$(FINAL_arq_slice).func.rpt
-ROUTE_arq_top := $(BUILD)/arq_top/14_fill.odb $(BUILD)/arq_top/14_fill.def $(BUILD)/arq_top/14_fill.timing.rpt \
-    $(BUILD)/arq_top/14_fill.func.rpt
+ROUTE_arq_top := $(BUILD)/arq_top/14_fill.odb $(BUILD)/arq_top/14_fill.def $(BUILD)/arq_top/$(FINAL_arq_top).timing.rpt \
+    $(BUILD)/arq_top/$(FINAL_arq_top).func.rpt
 VIEWS_arq_slice := $(BUILD)/arq_slice/arq_slice.lef $(foreach corner,slow typ fast,$(BUILD)/arq_slice/arq_slice_$(corner).lib \
     $(BUILD)/arq_slice/$(FINAL_arq_slice)_$(corner).spef) $(BUILD)/arq_slice/$(FINAL_arq_slice).v
 GDS_arq_slice := $(BUILD)/arq_slice/arq_slice.gds

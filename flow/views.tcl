@@ -1,8 +1,21 @@
-read_db $::env(RESULTS)/14_fill.odb
+read_db $::env(RESULTS)/$::env(FINAL_STAGE).odb
 
 # ABSTRACT
+# Metal1 to Metal5 closed over the whole outline, so that the top's wires reach the block only at its
+# pins. TopMetal1 stays open for the top's grid, which lands on the supply pins there.
 if {$::env(CORNER) eq "slow"} {
-    write_abstract_lef $::env(RESULTS)/$::env(LEVEL).lef
+    set lef_file $::env(RESULTS)/$::env(LEVEL).lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    set count [regsub {\n *LAYER TopMetal1 ;\n *RECT [^;]*;(?=\n *(LAYER|END))} $text {} text]
+    if {$count != 1} {
+        error "expected one TopMetal1 obstruction in $lef_file, found $count"
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
 # TIMING VIEW
@@ -12,6 +25,9 @@ if {$::env(CORNER) eq "slow"} {
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
 }
+# Propagated clocks, so that the view carries the tree's insertion delay into its clock-to-output
+# arcs and its clock tree paths, which the top's tree balances against.
+set ::clock_tree_built 1
 read_sdc $::env(RESULTS)/views.sdc
-read_spef $::env(RESULTS)/14_fill_$::env(CORNER).spef
+read_spef $::env(RESULTS)/$::env(FINAL_STAGE)_$::env(CORNER).spef
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(RESULTS)/$::env(LEVEL)_$::env(CORNER).lib

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/arq_top/1_synth.v"
-def = "build/arq_top/14_fill.def"
+def = "build/arq_top/17_eco.def"
 gds = "build/arq_top/arq_top.gds"
 
 # The top's DRC runs the kit's main rules, as at a release of a design this size; the extra rules
