@@ -42,6 +42,9 @@ RUN_PNR = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 RUN_SIM = $(SIM) sim
 RUN_EQCHECK = $(EQCHECK) --config
 RUN_VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+# Router commands that the layout scripts reach by name, such as keep_net_layers.
+ROUTE_HOOKS := tools/route_hooks.tcl
+export ROUTE_HOOKS
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) -version; $(SIM) --version | head -1; $(EQCHECK) --version)
 
 # CONTENT STAMPS
