@@ -12,7 +12,7 @@ FINAL_arq_top := 17_eco
 ROUTED_DEF_arq_slice := $(BUILD)/arq_slice/17_eco.def
 ROUTED_DEF_arq_top := $(BUILD)/arq_top/17_eco.def
 ECO_THREADS := 6
-ECO_SCRIPTS := flow/eco_final.tcl flow/route_settings.tcl flow/route_layers.tcl flow/wire_rc.tcl flow/metal5_rule.tcl
+ECO_SCRIPTS := flow/eco_final.tcl flow/route_settings.tcl flow/route_layers.tcl flow/wire_rc.tcl flow/metal5_rule.tcl $(ROUTE_HOOKS)
 ECO_SETTINGS := RUN_PNR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES PNR_DONT_USE EXTRACTION_RULES SRAM_MACROS ECO_THREADS
 
 # The top also reads the slice's timing view of each corner.

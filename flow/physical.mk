@@ -123,9 +123,9 @@ CI_LAYOUT := $(BUILD)/arq_slice/5_global.odb $(BUILD)/arq_slice/5_global.checked
     $(BUILD)/arq_slice/equivalence_global/passed
 
 # CLOCK TREE AND ROUTING SETTINGS
-# Routing stages run on eight threads, one such run at a time. Timing is judged on wires extracted with
-# the kit's rules. The top reads the routed slice's views at both corners.
-ROUTE_THREADS := 8
+# Routing stages run on six threads, so that a sign-off check fits beside them. Timing is judged on
+# wires extracted with the kit's rules. The top reads the routed slice's views at both corners.
+ROUTE_THREADS := 6
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 BLOCK_LIBS_FAST_arq_slice :=
 BLOCK_LIBS_FAST_arq_top := $(BUILD)/arq_slice/arq_slice_fast.lib
@@ -137,6 +137,8 @@ ROUTE_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES ROUTE_THREADS EXTRACTION_RULE
 ROUTE_SCRIPTS := flow/route_settings.tcl flow/wire_rc.tcl flow/stage_checks.tcl flow/metal5_rule.tcl \
     flow/read_layout.tcl
 export ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS
+# Stages that route read the layer settings and the router's commands.
+ROUTE_LAYER_SCRIPTS := flow/route_layers.tcl $(ROUTE_HOOKS)
 
 # ROUTING STAGES
 # $(call route_stage_rule,LEVEL,STAGE,SCRIPT,FILES,RUNNER) builds build/LEVEL/STAGE.odb and .def like
@@ -150,12 +152,12 @@ endef
 
 define route_rules
 $(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def,RUN_OPENROAD))
-$(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def flow/route_layers.tcl,RUN_PNR))
-$(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb flow/route_layers.tcl,RUN_PNR))
+$(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
+$(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),12_eco,eco_timing,$(BUILD)/$(1)/11_route.def,RUN_OPENROAD,ECO_FROM=11_route ECO_TO=12_eco ROUTE_CORNERS=fast))
-$(eval $(call route_stage_rule,$(1),13_reroute,route_eco,$(BUILD)/$(1)/12_eco.def flow/route_layers.tcl,RUN_PNR,ECO_TO=12_eco ROUTE_TO=13_reroute))
+$(eval $(call route_stage_rule,$(1),13_reroute,route_eco,$(BUILD)/$(1)/12_eco.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR,ECO_TO=12_eco ROUTE_TO=13_reroute))
 $(eval $(call route_stage_rule,$(1),15_eco,eco_timing,$(BUILD)/$(1)/13_reroute.def,RUN_OPENROAD,ECO_FROM=13_reroute ECO_TO=15_eco ROUTE_CORNERS=fast))
-$(eval $(call route_stage_rule,$(1),16_reroute,route_eco,$(BUILD)/$(1)/15_eco.def flow/route_layers.tcl,RUN_PNR,ECO_TO=15_eco ROUTE_TO=16_reroute))
+$(eval $(call route_stage_rule,$(1),16_reroute,route_eco,$(BUILD)/$(1)/15_eco.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR,ECO_TO=15_eco ROUTE_TO=16_reroute))
 $(eval $(call route_stage_rule,$(1),14_fill,fill,$(BUILD)/$(1)/16_reroute.odb,RUN_PNR))
 endef
 $(eval $(call route_rules,arq_slice))

@@ -36,7 +36,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # LAYERS
 # Signals on Metal2 to Metal5 (Metal1 for pin access). Clock nets that reach no register or macro pin
-# keep to Metal4 and Metal5.
+# are routed globally on Metal4 and Metal5; flow/route_layers.tcl holds the detailed route to that too.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # EXTRACTED PARASITICS
