@@ -73,6 +73,7 @@ proc wire_shapes {wire} {
 # gate's clock input. Every other net of the network (one that feeds a buffer, an inverter or a block's
 # clock pin) is above the leaf level and keeps its wires on Metal4 and Metal5. Vias may stand on any
 # layer, and a lower-layer wire counts as pin access when it lies within the reach of a pin of its net.
+# An antenna diode is no load of the network: its pin is judged as pin access, like any other.
 set clock_layers {Metal4 Metal5}
 set pin_reach [to_dbu 1.0]
 
@@ -82,6 +83,9 @@ proc load_kind {iterm} {
     set pin [[$iterm getMTerm] getName]
     if {[is_partition $inst]} {
         return block
+    }
+    if {$master eq "sg13g2_antennanp"} {
+        return diode
     }
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
         return tree
@@ -117,6 +121,9 @@ while {[llength $pending]} {
         }
         set kind [load_kind $iterm]
         set inst [$iterm getInst]
+        if {$kind eq "diode"} {
+            continue
+        }
         if {$kind ni {sink gate}} {
             set leaf 0
         }
