@@ -207,13 +207,60 @@ proc slow_clock_leaves {} {
     tee -quiet -variable report {report_check_types -max_slew -violators -corner typ}
     set_max_transition -clock_path 100 [all_clocks]
     set nets {}
+    set ::slow_clock_pins [dict create]
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-        if {[get_property [get_pins $pin] is_register_clock]} {
-            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        # a clock port in the list is left to the tree
+        set object [get_pins -quiet $pin]
+        if {$object ne "" && [get_property $object is_register_clock]} {
+            set net_name [get_full_name [get_nets -of_objects $object]]
+            lappend nets $net_name
+            dict lappend ::slow_clock_pins $net_name $pin
         }
     }
     return [lsort -unique $nets]
 }
+
+# A net that also feeds the tree's own buffers or a hardened block is no leaf, and moving its driver
+# would shift every branch below it (at the top, two such moves of level-two buffers left 1,804 hold
+# misses). Each of its pins over the limit gets a buffer of its own beside it instead.
+proc feeds_tree {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [is_diode $inst]} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+            return 1
+        }
+        if {[is_buffer $inst] && [llength [lmap out [$inst getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? $out : [continue]}}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc buffer_clock_pins {net_name} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach pin [dict get $::slow_clock_pins $net_name] {
+        set inst_name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        set inst [$block findInst $inst_name]
+        set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        set label [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
+        set buffer [new_buffer $::pin_buffer_master clock_pin_buffer_$label $x $y]
+        set inner [odb::dbNet_create $block ${label}_clock]
+        $inner setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        [$buffer findITerm X] connect $inner
+        puts "Clock pin slew: $pin on $net_name gets [$buffer getName]"
+        incr added
+    }
+    return $added
+}
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc move_leaf {net_name} {
     set net [[ord::get_db_block] findNet $net_name]
@@ -264,7 +311,11 @@ proc move_leaf {net_name} {
 set moved_leaves {}
 set leaf_nets [slow_clock_leaves]
 foreach net_name $leaf_nets {
-    move_leaf $net_name
+    if {[feeds_tree [[ord::get_db_block] findNet $net_name]]} {
+        buffer_clock_pins $net_name
+    } else {
+        move_leaf $net_name
+    }
 }
 puts "Clock pin slew: [llength $leaf_nets] leaf nets over [format %.3f $clock_pin_slew] ns at the typical corner, [dict size $moved_leaves] leaf buffers moved"
 
@@ -380,7 +431,11 @@ extract_again
 set leaf_nets [slow_clock_leaves]
 start_edits
 foreach net_name $leaf_nets {
-    move_leaf $net_name
+    if {[feeds_tree [[ord::get_db_block] findNet $net_name]]} {
+        buffer_clock_pins $net_name
+    } else {
+        move_leaf $net_name
+    }
 }
 puts "Second round: [llength $leaf_nets] clock leaves and [repair_slew] data nets over their slew limits"
 route_edits
