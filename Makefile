@@ -61,11 +61,14 @@ function-slice:
 function-top:
 	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top
 
-# Whole runs, the slice first, since the top's levels check reads the slice's run.
+# Whole runs, the slice first, since the top's levels check reads the slice's run. A level that fails
+# does not stop the next one or the project's checks; the target fails at the end.
 signoff: all
-	signoff run signoff/arq_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/arq_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # The test command of the README: functional checks of both levels, the slice's flow through global
 # placement with its checks and equivalence proof, and the early checks of both levels.
