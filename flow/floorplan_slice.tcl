@@ -37,15 +37,19 @@ foreach inst [concat $pointer_tables $slot_srams] {
 }
 
 # SRAM SIZES AND CHANNELS
-# 20 um of channel for the pointer table, 52 um for pair 0 and 47 um for pair 1, so that the column fits
-# the 283 rows that give 56% once placed. Pair 0's channel is the wider because the two pairs' write data
-# registers share their inputs and the placer puts pair 1's among pair 0's (46 of 74 in pair 0's channel
-# at 57 um), whose outputs then cross both channels. With 50.7 um for each pair, pair 0's channel held
-# 2,650 tracks of global-route excess against 1,890 in pair 1's, and most of the detailed router's
-# violations, at its mouth and its west end. At 20 um for the pointer table and 45 um for the pairs,
-# global route overflowed in all three channels.
+# 20 um of channel for the pointer table, 58 um for pair 0 and 47 um for pair 1, which with the well gaps
+# makes a column of 285 rows (53.9% at the floorplan, 55.5% once placed). Pair 0's channel is the wider
+# because the two pairs' write data registers share their inputs and the placer puts pair 1's among
+# pair 0's, whose outputs then cross both channels. With 52 um for pair 0 and gaps of 0.31 um the column
+# took 283 rows and routed clean, but the well gaps then left pair 0 at 52.4 um, where global route
+# overflowed; at 55.8 um (284 rows) the reroutes after the hold ECO stalled at the channel's mouth. With
+# 50.7 um for each pair, or 20 um for the pointer table and 45 um for the pairs, global or detailed
+# routing failed in the channels.
 set pointer_channel 20.0
-set pair_channels {52.0 47.0}
+set pair_channels {58.0 47.0}
+# SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1), which their
+# outlines reach.
+set well_gap 1.8
 set pointer_width [to_microns [[$pointer_table getMaster] getWidth]]
 set pointer_height [to_microns [[$pointer_table getMaster] getHeight]]
 set slot_width [to_microns [[[lindex $slot_srams 0] getMaster] getWidth]]
@@ -79,7 +83,7 @@ set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set column_height [expr {$pointer_channel + $pointer_height + 4 * $slot_height + [lindex $pair_channels 0] + \
-    [lindex $pair_channels 1] + 3 * $reserved_period}]
+    [lindex $pair_channels 1] + 2 * $well_gap + 3 * $reserved_period}]
 set area_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set column_rows [expr {int(ceil($column_height / $row_height))}]
 set rows [expr {max($area_rows, $column_rows)}]
@@ -110,11 +114,8 @@ puts [format "Utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($co
 # SRAM starts on a reservation period, so that one stripe offset fits all of them in the grid.
 set core_top [expr {$core_y + $core_height}]
 set pointer_y [period_above [expr {$core_y + $pointer_channel}]]
-set slot_y0 [period_above [expr {$pointer_y + $pointer_height}]]
+set slot_y0 [period_above [expr {$pointer_y + $pointer_height + $well_gap}]]
 set slot_y3 [period_below [expr {$core_top - $slot_height}]]
-# Slot SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1), which
-# their outlines reach.
-set well_gap 1.8
 set pair_gap [expr {[period_above [expr {$slot_height + $well_gap}]] - $slot_height}]
 set between [expr {$slot_y3 - $slot_y0 - $slot_height - 2 * $slot_height - $pair_gap}]
 set least [expr {[lindex $pair_channels 0] + [lindex $pair_channels 1]}]
