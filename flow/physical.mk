@@ -6,10 +6,12 @@ PADDING_CELLS := $(BUILD)/padding_cells.txt
 export PNR_DONT_USE PADDING_CELLS
 
 # A slice's cells fill a third of the room beside its SRAMs and are kept near their pins. The spine's rows
-# end some 62% full; a target just above that left the legalizer least to move (7.8 um on average, against
-# 10.5 at 0.72 and 16.9 at 0.80).
+# end some 62% full; at 0.66 the placer drew the top's cells towards the slices' pins, and with the
+# 285-row slice global route overflowed on vertical tracks in the spine (up to 193%), where the ingress,
+# LPDU and window-state buses cross it. At 0.55 it left 5,488 routing cells over the adjusted capacity
+# and no overflow.
 PLACE_DENSITY_arq_slice := 0.60
-PLACE_DENSITY_arq_top := 0.66
+PLACE_DENSITY_arq_top := 0.55
 
 # The top places the slice by its abstract and slow timing view.
 BLOCK_LEFS_arq_slice :=
