@@ -274,11 +274,16 @@ module arq_ack_builder (
         end
     end
 
+    // The next number is counted ahead, so that ack_ready only enables the load.
+    reg  [15:0]      payload_number_next;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             payload_number <= 16'd0;
+            payload_number_next <= 16'd1;
         end else if (beat_taken && beat_header) begin
-            payload_number <= payload_number + 16'd1;
+            payload_number <= payload_number_next;
+            payload_number_next <= payload_number_next + 16'd1;
         end
     end
 
