@@ -141,7 +141,7 @@ proc slow_data_nets {} {
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
         set object [get_pins -quiet $pin]
         if {$object ne "" && ![get_property $object is_clock]} {
-            lappend nets [get_full_name [get_nets -of_objects $object]]
+            lappend nets [[[sta::sta_to_db_pin $object] getNet] getName]
         }
     }
     return [lsort -unique $nets]
@@ -152,6 +152,9 @@ proc repair_slew {} {
     set nets [slow_data_nets]
     foreach net_name $nets {
         set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "slew repair: no net $net_name in the database"
+        }
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         if {$driver eq ""} {
             puts "Warning: $net_name misses its slew limit and is driven by a port"
@@ -212,7 +215,7 @@ proc slow_clock_leaves {} {
         # a clock port in the list is left to the tree
         set object [get_pins -quiet $pin]
         if {$object ne "" && [get_property $object is_register_clock]} {
-            set net_name [get_full_name [get_nets -of_objects $object]]
+            set net_name [[[sta::sta_to_db_pin $object] getNet] getName]
             lappend nets $net_name
             dict lappend ::slow_clock_pins $net_name $pin
         }
@@ -243,9 +246,7 @@ proc buffer_clock_pins {net_name} {
     set block [ord::get_db_block]
     set added 0
     foreach pin [dict get $::slow_clock_pins $net_name] {
-        set inst_name [get_full_name [get_cells -of_objects [get_pins $pin]]]
-        set inst [$block findInst $inst_name]
-        set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
         lassign [$iterm getAvgXY] found x y
         set label [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
         set buffer [new_buffer $::pin_buffer_master clock_pin_buffer_$label $x $y]
