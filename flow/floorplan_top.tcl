@@ -49,13 +49,11 @@ foreach inst [$block getInsts] {
 # DIE
 # Two columns of two slices about the spine, with 20.16 um channels between the slices and to the die's
 # edge. Every slice starts on a reservation period and a whole site, and the spine holds the top's cells
-# at 45% in rows that keep one channel from each column. At 56% the clock tree, hold buffers and the
-# diodes at the slices' pins took the rows beside the slices over 100%, and the legalizer failed. At 50%
-# the spine was 346 um wide, and global route overflowed by up to 93% on vertical tracks where the
-# ingress, LPDU and window-state buses cross the spine beside the slices' pins (y = 400 to 500 um).
+# at 50% in rows that keep one channel from each column. At 56% the clock tree, hold buffers and the
+# diodes at the slices' pins took the rows beside the slices over 100%, and the legalizer failed.
 set site_width 0.48
 set row_height 3.78
-set utilization 0.45
+set utilization 0.50
 set channel 20.16
 set south_y $channel
 set north_y [period_above [expr {$south_y + $slice_height + $channel}]]
