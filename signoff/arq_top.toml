@@ -69,11 +69,13 @@ from = ["u_core_reset_sync.stage2"]
 reason = "node 0's ring side sees the core reset at once, through a reset synchronizer on ring_clk, and answers requests with status 1 until it is released"
 
 # SCAN
+# Stitching drives the slices' scan inputs from lockup latches at the top. They are held at 0 like
+# scan_en, since with scan_en low every slice ignores them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, through the slices and their lockup latches"
 
 [[allow]]
 what = "latch"
