@@ -135,13 +135,27 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 # The data pins over their limit at the slow corner, on the extracted wires. Each driver goes up to
 # the next drive strength of its function; a buffer, or a cell with no larger size, gets a
 # sg13g2_buf_4 beside it that takes over the net. Returns the number of nets repaired.
+# The database net of a pin that the timer lists; a pin that the database does not hold is reported
+# and left out.
+proc db_net_of {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "Warning: [get_full_name $pin] has no net in the database and is left out"
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
 proc slow_data_nets {} {
     tee -quiet -variable report {report_check_types -max_slew -violators -corner slow}
     set nets {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
         set object [get_pins -quiet $pin]
         if {$object ne "" && ![get_property $object is_clock]} {
-            lappend nets [[[sta::sta_to_db_pin $object] getNet] getName]
+            set net [db_net_of $object]
+            if {$net ne "NULL"} {
+                lappend nets [$net getName]
+            }
         }
     }
     return [lsort -unique $nets]
@@ -215,9 +229,11 @@ proc slow_clock_leaves {} {
         # a clock port in the list is left to the tree
         set object [get_pins -quiet $pin]
         if {$object ne "" && [get_property $object is_register_clock]} {
-            set net_name [[[sta::sta_to_db_pin $object] getNet] getName]
-            lappend nets $net_name
-            dict lappend ::slow_clock_pins $net_name $pin
+            set net [db_net_of $object]
+            if {$net ne "NULL"} {
+                lappend nets [$net getName]
+                dict lappend ::slow_clock_pins [$net getName] $pin
+            }
         }
     }
     return [lsort -unique $nets]
@@ -245,8 +261,22 @@ proc feeds_tree {net} {
 proc buffer_clock_pins {net_name} {
     set block [ord::get_db_block]
     set added 0
+
+    # a pin that has its own buffer from the first round gets a stronger one
+    set driver [lindex [lmap iterm [[$block findNet $net_name] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver ne "" && [string match clock_pin_buffer_* [$driver getName]]} {
+        set stronger [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} \
+            [[$driver getMaster] getName]]
+        puts "Clock pin slew: [$driver getName] on $net_name becomes $stronger"
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        return 0
+    }
     foreach pin [dict get $::slow_clock_pins $net_name] {
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL"} {
+            puts "Warning: clock pin $pin is not in the database and is left out"
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         set label [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
         set buffer [new_buffer $::pin_buffer_master clock_pin_buffer_$label $x $y]
@@ -262,6 +292,17 @@ proc buffer_clock_pins {net_name} {
     return $added
 }
 set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+proc repair_clock_net {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+        puts "Warning: clock net $net_name is not in the database and is left out"
+    } elseif {[feeds_tree $net]} {
+        buffer_clock_pins $net_name
+    } else {
+        move_leaf $net_name
+    }
+}
 
 proc move_leaf {net_name} {
     set net [[ord::get_db_block] findNet $net_name]
@@ -312,11 +353,7 @@ proc move_leaf {net_name} {
 set moved_leaves {}
 set leaf_nets [slow_clock_leaves]
 foreach net_name $leaf_nets {
-    if {[feeds_tree [[ord::get_db_block] findNet $net_name]]} {
-        buffer_clock_pins $net_name
-    } else {
-        move_leaf $net_name
-    }
+    repair_clock_net $net_name
 }
 puts "Clock pin slew: [llength $leaf_nets] leaf nets over [format %.3f $clock_pin_slew] ns at the typical corner, [dict size $moved_leaves] leaf buffers moved"
 
@@ -432,11 +469,7 @@ extract_again
 set leaf_nets [slow_clock_leaves]
 start_edits
 foreach net_name $leaf_nets {
-    if {[feeds_tree [[ord::get_db_block] findNet $net_name]]} {
-        buffer_clock_pins $net_name
-    } else {
-        move_leaf $net_name
-    }
+    repair_clock_net $net_name
 }
 puts "Second round: [llength $leaf_nets] clock leaves and [repair_slew] data nets over their slew limits"
 route_edits
