@@ -5,9 +5,9 @@ arq_slice,bench_egress_cycles_per_lpdu,15.2
 arq_slice,bench_ingress_cycles_per_lpdu,17
 arq_slice,bench_steady_end_ns,59412.9
 arq_slice,bench_steady_start_ns,2652
-arq_slice,cell_area_um2,376040
-arq_slice,core_area_um2,1.79017e+06
-arq_slice,die_area_um2,1.81935e+06
+arq_slice,cell_area_um2,376013
+arq_slice,core_area_um2,1.74109e+06
+arq_slice,die_area_um2,1.76987e+06
 arq_slice,excepted_endpoints,3288
 arq_slice,exceptions,12
 arq_slice,hold_slack_ns,0.092086
@@ -17,4 +17,4 @@ arq_slice,power_mw,11.93
 arq_slice,setup_slack_ns,0.702817
 arq_slice,synth_cells,13264
 arq_slice,timed_endpoints,16021
-arq_slice,wire_length_um,1.49035e+06
+arq_slice,wire_length_um,1.55464e+06
