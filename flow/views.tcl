@@ -1,17 +1,23 @@
 read_db $::env(RESULTS)/$::env(FINAL_STAGE).odb
 
 # ABSTRACT
-# Metal1 to Metal5 closed over the whole outline, so that the top's wires reach the block only at its
-# pins. TopMetal1 stays open for the top's grid, which lands on the supply pins there.
+# Every layer in use closed over the whole outline, so that the level above reaches the block only at
+# its pins. Where the supply pins are TopMetal1 stripes (the slice), that layer stays open for the
+# grid above, which lands on them; the top's supply pins are on TopMetal2, and it keeps every layer.
 if {$::env(CORNER) eq "slow"} {
     set lef_file $::env(RESULTS)/$::env(LEVEL).lef
     write_abstract_lef -bloat_occupied_layers $lef_file
     set channel [open $lef_file]
     set text [read $channel]
     close $channel
-    set count [regsub {\n *LAYER TopMetal1 ;\n *RECT [^;]*;(?=\n *(LAYER|END))} $text {} text]
-    if {$count != 1} {
-        error "expected one TopMetal1 obstruction in $lef_file, found $count"
+    if {![regexp {PIN VDD\n.*?LAYER (\S+) ;} $text -> supply_layer]} {
+        error "no VDD pin in $lef_file"
+    }
+    if {$supply_layer eq "TopMetal1"} {
+        set count [regsub {\n *LAYER TopMetal1 ;\n *RECT [^;]*;(?=\n *(LAYER|END))} $text {} text]
+        if {$count != 1} {
+            error "expected one TopMetal1 obstruction in $lef_file, found $count"
+        }
     }
     set channel [open $lef_file w]
     puts -nonewline $channel $text
