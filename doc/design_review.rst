@@ -85,7 +85,7 @@ or layout run that covers it.
        The slot SRAMs sit flush with the logic side, leaving a 99 um strip
        for climbs to Metal5.
      - the slice's global-route congestion map, no overflow in any channel
-     - slice: the channels overflowed behind the tree and hold cells at 20 and 45 um and were widened to 30 and 56 um; global route then leaves 693 cells over adjusted capacity in the pin rows and detailed route closes with no violation
+     - slice: the channels overflowed behind the tree and hold cells at 20 and 45 um; with the well gaps between SRAMs they are 21.2, 59.1 and 47.4 um, global route leaves 1,815 cells over adjusted capacity in the pin rows, and every detailed route closes with no violation (clean-checkout run)
    * - SRAM input hold at the fast corner was taken as 0.34 ns. The fast
        Liberty gives up to 0.64 ns at large clock slew and about 0.41 ns on
        data and mask at small slew.
@@ -95,7 +95,7 @@ or layout run that covers it.
        Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
        channel rows for delay cells.
      - hold at the fast corner after the tree, on the slice and flat
-     - slice: fast-corner hold +0.092 ns in sign-off, with the SRAMs clocked 0.08 to 0.13 ns ahead of their wrappers, not the planned 0.15; flat timing fails (hold -2.192 ns) on the top's tree, which leaves out the slices' insertion delay
+     - slice: fast-corner hold +0.095 ns in sign-off (clean-checkout run), with the SRAMs clocked 0.13 to 0.38 ns ahead of their wrappers; flat timing still fails (hold -1.262 ns at the slow corner) although the slices' views now carry their insertion delay, since the slice's registers spread over 1.87 ns of latency after its final ECO
    * - The pointer table's write mask was tied. Writing flow 2's field then
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor

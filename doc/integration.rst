@@ -21,10 +21,14 @@ needs only the top's. The slice's are handed over for flat timing.
    * - GDS
      - the routed layout, slices merged into the top
    * - LEF
-     - abstract with outline, pins, supply pins and obstructions
+     - abstract with outline, pins, supply pins, and obstructions that close
+       Metal1 to Metal5 over the whole outline; TopMetal1 is left open, where
+       the supply stripes stand as pins
    * - Liberty
      - one file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C), each written with only its corner loaded
+       fast (1.32 V, -40 C), each written with only its corner loaded, from
+       the final layout with the clock tree propagated, so that its arcs and
+       clock tree paths carry the insertion delay
    * - netlist
      - the routed Verilog, with scan stitched
    * - SPEF
@@ -36,7 +40,7 @@ needs only the top's. The slice's are handed over for flat timing.
 Outline, pins and layers
 ------------------------
 
-- ``arq_top`` is a rectangle of about 3,558.72 x 2,251.20 um.
+- ``arq_top`` is a rectangle of 3,679.20 x 2,237.76 um as built.
 - South edge, within the spine in the middle of the edge: ingress, clocks,
   resets, ring and scan pins.
 - North edge, within the spine: egress and ACK pins.

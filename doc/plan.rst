@@ -1149,7 +1149,8 @@ As built
 ~~~~~~~~
 
 The layout moved from the derived figures above where routing asked for it.
-The figures are those of commit 53bb4f5's layout.
+The figures are those of the clean-checkout run (the slice of commit a050d91,
+the top of 6edb7e7).
 
 .. list-table::
    :header-rows: 1
@@ -1160,28 +1161,33 @@ The figures are those of commit 53bb4f5's layout.
      - Why
    * - Slice core
      - 1,627.20 x 1,084.86 um
-     - 1,638.72 x 1,092.42 um
-     - wider channels, same 1.5:1
+     - 1,616.16 x 1,077.30 um (285 rows)
+     - the SRAM column sets the height, same 1.5:1
    * - Pointer-table and pair channels
      - 26 and 50 um
-     - 30 and 56 um
-     - the channels overflowed behind the tree and hold cells
+     - 21.2 um, 59.1 um (pair 0) and 47.4 um (pair 1)
+     - pair 0's channel also takes most of pair 1's write registers; narrower
+       settings overflowed or stalled the router (runs/11-slice-floorplan-views.rst)
+   * - Gap between back-to-back SRAMs
+     - none
+     - 1.8 um, rounded up to the 1.68 um reservation period
+     - p-well between the SRAMs' n-wells (NW.b1)
    * - Slice utilization
      - 56%
-     - 53.9% at placement, 57.5% after tree and repair
-     - the SRAM column sets the height, and the first synthesis gave 13,269
-       cells against 16,000
+     - 55.5% at placement, 59.1% after tree, repair and ECO
+     - the well gaps took a row; with 283 rows pair 0's channel overflowed
    * - Keep-out beside each SRAM's logic edge
      - two sites
      - 3.44 um
      - n-well spacing to the SRAMs' wells
    * - Spine rows
      - 244.80 um at 56%
-     - 339 um at 50%
-     - the top's clock tree could not be legalized beside the slices at 56%
+     - 347.04 um at 50%, placed at a density of 0.55
+     - the top's clock tree could not be legalized beside the slices at 56%;
+       at a placement density of 0.66 the spine's vertical tracks overflowed
    * - Die
      - 3,558.72 x 2,251.20 um
-     - 3,716.64 x 2,268.00 um
+     - 3,679.20 x 2,237.76 um
      - wider spine
    * - Lockup latches
      - in the slices
