@@ -97,3 +97,36 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - not finished
      - 8,429,300
      - `top route <09-top-route.rst>`_, `whole sign-off <10-whole-signoff.rst>`_
+   * - 8
+     - 3216dff
+     - slice
+     - route; DRC, LVS and antenna alone
+     - +0.220
+     - 0
+     - +0.075
+     - none
+     - 152 (DRC deck)
+     - 1,716,500
+     - `slice floorplan and views <11-slice-floorplan-views.rst>`_
+   * - 9
+     - a050d91
+     - slice
+     - whole sign-off, clean checkout
+     - +0.821
+     - 0
+     - +0.095
+     - none
+     - 0
+     - 1,741,100
+     - `clean-checkout sign-off <12-clean-signoff.rst>`_
+   * - 10
+     - 6edb7e7
+     - top
+     - whole sign-off, clean checkout
+     - -0.182
+     - -0.38
+     - +0.083
+     - none
+     - 0
+     - 8,233,200
+     - `clean-checkout sign-off <12-clean-signoff.rst>`_
