@@ -35,9 +35,12 @@ source $::env(FLAT_TOP_SDC)
 
 # Commands that set clocks, port delays, drivers, loads, derates and design rules do nothing inside
 # a block copy, get_ports gives the copy's pins, and an exception from those pins runs through them.
+# get_cells looks each pattern up by its full name from the top: found relative to the copy, the cells
+# of every copy came back as the same objects, and the exceptions of the block's clock crossings then
+# held in none of them.
 set block_overrides {create_clock set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay
     set_driving_cell set_load set_timing_derate set_max_fanout set_max_transition set_max_capacitance
-    set_case_analysis get_ports source at_mean_arrival set_max_delay set_false_path set_multicycle_path}
+    set_case_analysis get_ports get_cells source at_mean_arrival set_max_delay set_false_path set_multicycle_path}
 set ::block_port_lists {}
 
 proc override_block_commands {} {
@@ -56,6 +59,20 @@ proc override_block_commands {} {
         current_instance $::flat_instance
         lappend ::block_port_lists $pins
         return $pins
+    }
+    proc ::get_cells {args} {
+        set cells {}
+        current_instance
+        foreach pattern [lindex $args end] {
+            set found [::flat_original_get_cells -quiet {*}[lrange $args 0 end-1] $::flat_instance/$pattern]
+            if {![llength $found]} {
+                current_instance $::flat_instance
+                error "no cell $::flat_instance/$pattern"
+            }
+            lappend cells {*}$found
+        }
+        current_instance $::flat_instance
+        return $cells
     }
     proc ::source {path} {
         if {[file tail $path] ne "sdc.tcl"} {
@@ -100,13 +117,34 @@ foreach instance $instances {
 }
 
 # ANNOTATION
-# Every driver has parasitics from one of the SPEF files.
+# Every driver that has a load has parasitics from one of the SPEF files. A driver with no load (an
+# unused SRAM output bit, a dummy load of the tree) has no wire to extract; those are counted apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "flat timing: unparsed annotation report: $annotation"
+}
+set section [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n(.*?)Found \d+ partially} $annotation] 1]
+set unannotated 0
+set dangling 0
+foreach name [split [string trim $section] \n] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        error "flat timing: unannotated driver $name is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set others [expr {$net eq "" ? {} : [lsearch -all -inline -not -exact [lmap other [get_pins -quiet -of_objects $net] {get_full_name $other}] [get_full_name $pin]]}]
+    if {[llength $others]} {
+        incr unannotated
+    } else {
+        incr dangling
+    }
+}
+if {$unannotated + $dangling != $listed} {
+    error "flat timing: $listed unannotated drivers listed, [expr {$unannotated + $dangling}] read"
 }
 
 # CONSTRAINED ENDPOINTS
@@ -205,7 +243,7 @@ set insertion [tcl::mathfunc::max 0 {*}[arrivals $core_pins]]
 # REPORT
 set report [open $report_file w]
 puts $report "flat timing of $::env(FLAT_TOP) with $instances, mode $mode, corner $corner"
-puts $report "annotation unannotated $unannotated partial $partial"
+puts $report "annotation unannotated $unannotated partial $partial dangling $dangling"
 puts $report "constraints faults $setup_faults"
 puts $report [format "setup worst %.3f total %.3f" $setup $setup_total]
 puts $report [format "hold worst %.3f total %.3f" $hold $hold_total]
