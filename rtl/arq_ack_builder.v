@@ -205,21 +205,29 @@ module arq_ack_builder (
     end
 
     // ENTRY REGISTER
-    // Both beats of an entry come from this one read, so later records cannot tear it.
+    // Both beats of an entry come from this one read, so later records cannot tear it. The load,
+    // which follows ack_ready, opens a clock gate rather than selecting each bit: as a load enable it
+    // reached the 88 bits through a buffer tree and a multiplexer each, past the MAC's input budget.
     reg  [4:0]       entry_flow;
     reg  [15:0]      entry_start;
     reg  [63:0]      entry_bitmap;
     reg  [7:0]       entry_good;
     reg  [7:0]       entry_bad;
+    wire             entry_clk;
 
-    always @(posedge clk) begin
-        if (entry_load) begin
-            entry_flow <= flow_read;
-            entry_start <= entry_read[79:64];
-            entry_bitmap <= entry_read[63:0];
-            entry_good <= counts_read[7:0];
-            entry_bad <= counts_read[15:8];
-        end
+    arq_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (entry_load),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        entry_flow <= flow_read;
+        entry_start <= entry_read[79:64];
+        entry_bitmap <= entry_read[63:0];
+        entry_good <= counts_read[7:0];
+        entry_bad <= counts_read[15:8];
     end
 
     // PAYLOAD SEQUENCER
@@ -274,14 +282,24 @@ module arq_ack_builder (
         end
     end
 
-    // The next number is counted ahead, so that ack_ready only enables the load.
+    // The next number is counted ahead, and ack_ready only opens the clock gate of both counters: as
+    // a load enable, synthesis folded it into the increment's carry chain, 15 gates deep. The gate is
+    // open in reset, as the mirror's are.
     reg  [15:0]      payload_number_next;
+    wire             number_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    arq_clock_gate u_number_gate (
+        .clk       (clk),
+        .enable    ((beat_taken && beat_header) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (number_clk)
+    );
+
+    always @(posedge number_clk or negedge rst_n) begin
         if (!rst_n) begin
             payload_number <= 16'd0;
             payload_number_next <= 16'd1;
-        end else if (beat_taken && beat_header) begin
+        end else begin
             payload_number <= payload_number_next;
             payload_number_next <= payload_number_next + 16'd1;
         end
