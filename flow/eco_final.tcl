@@ -101,9 +101,23 @@ proc signal_pins {net} {
     return [lmap iterm [$net getITerms] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]
 }
 
+# A name that no cell or net of the block has yet: the stem itself, or the stem with the first free
+# number appended (a net repaired in an earlier round keeps its name).
+proc unused_name {stem} {
+    set block [ord::get_db_block]
+    set name $stem
+    for {set count 2} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr count} {
+        set name ${stem}_$count
+    }
+    return $name
+}
+
 proc new_buffer {master name x y} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master [unused_name $name]]
+    if {$buffer eq "NULL"} {
+        error "no cell $name could be made"
+    }
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
@@ -115,7 +129,7 @@ proc new_buffer {master name x y} {
 # Moves every pin of a net but the buffer's own onto a new net, which the buffer's output drives
 # (inputs) or input reads (outputs).
 proc split_net {net buffer inner_name buffer_side} {
-    set inner [odb::dbNet_create [ord::get_db_block] $inner_name]
+    set inner [odb::dbNet_create [ord::get_db_block] [unused_name $inner_name]]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -161,9 +175,65 @@ proc slow_data_nets {} {
     return [lsort -unique $nets]
 }
 
+# LOAD
+# Sign-off holds each output to its Liberty load limit at the slow corner. The nets whose load comes
+# within 10% of their driver's limit, on the extracted wires, are repaired as slew misses are, so that
+# the rerouted wires keep under it. Clock nets are the tree's and are left out. The limits are read
+# from the slow corner's cell library: each output pin's own, or the library's default.
+proc read_load_limits {path} {
+    set file [open $path]
+    set limits [dict create]
+    set default ""
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            dict set limits $cell/$pin $value
+        }
+    }
+    close $file
+    if {$default eq "" || ![dict size $limits]} {
+        error "no load limits found in $path"
+    }
+    dict set limits default $default
+    return $limits
+}
+set load_limits [read_load_limits [lindex $::env(SLOW_LIB_FILES) 0]]
+set load_margin 0.9
+
+proc heavy_data_nets {} {
+    # Every pin whose load passes the margin of the smallest limit is listed, then held to its own.
+    set_max_capacitance [expr {$::load_margin * [dict get $::load_limits default]}] [current_design]
+    tee -quiet -variable report {report_check_types -max_capacitance -violators -corner slow -digits 4}
+    set_max_capacitance 100 [current_design]
+    set nets {}
+    foreach {line pin load} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set object [get_pins -quiet $pin]
+        if {$object eq "" || [get_property $object is_clock]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $object]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        set limit [expr {[dict exists $::load_limits $key] ? [dict get $::load_limits $key] : [dict get $::load_limits default]}]
+        if {$load > $::load_margin * $limit} {
+            puts [format "Load: %s drives %.1f fF, against %.1f fF" $pin [expr {$load * 1000}] [expr {$limit * 1000}]]
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 proc repair_slew {} {
     set block [ord::get_db_block]
-    set nets [slow_data_nets]
+    set nets [lsort -unique [concat [slow_data_nets] [heavy_data_nets]]]
     foreach net_name $nets {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
@@ -195,7 +265,7 @@ proc repair_slew {} {
             lassign [$driver getAvgXY] found x y
             set label [string trim [regsub -all {[^A-Za-z0-9]+} $net_name _] _]
             set buffer [new_buffer $::buffer_master slew_buffer_$label $x $y]
-            set inner [odb::dbNet_create $block ${label}_slew]
+            set inner [odb::dbNet_create $block [unused_name ${label}_slew]]
             $driver disconnect
             $driver connect $inner
             [$buffer findITerm A] connect $inner
@@ -205,15 +275,31 @@ proc repair_slew {} {
     }
     return [llength $nets]
 }
-puts "Slew repair: [repair_slew] nets"
+puts "Slew and load repair: [repair_slew] nets"
+
+# SRAM EDGE STRIPS
+# Both SRAM layouts carry their buried n-layer and n-well up to their right edge, and the kit's well
+# rules then want 3.2 um of p-well (NBL.c; NBL.d and NW.b1 want less) up to the n-well of the nearest
+# cell, which reaches 0.24 um past the cell's edge. That strip beside each SRAM, and past its corners,
+# is kept free of cells and fill (SRAM EDGE KEEP-OUT below).
+set keep_out [to_dbu 3.44]
+set edge_strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMin] - $keep_out : [$box xMax]}]
+    lappend edge_strips [list $edge [expr {[$box yMin] - $keep_out}] [expr {$edge + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+}
 
 # CLOCK PIN SLEW
 # Sign-off holds every register clock pin to 150 ps at the typical corner; 10 ps are kept in hand for
 # the rerouted wires. The leaves that miss it were legalized far from their registers where the tree
-# met full channels. Each such leaf buffer moves beside the register nearest the middle of its
-# registers (a dummy load of the tree may lie far off), and the trunk net that feeds it runs the
-# distance on Metal4 and Metal5 instead. Beside the SRAMs no gap between padded cells takes a buf_16,
-# so that becomes a buf_8.
+# met full channels, or spread their registers along a whole SRAM edge. Each such leaf is split by
+# position (LEAF SPLIT below), its buffers put beside their registers and the trunk net that feeds them
+# run the distance on Metal4 and Metal5 instead. Beside the SRAMs no gap between padded cells takes a
+# buf_16, so that becomes a buf_8.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set clock_pin_slew 0.140
 
@@ -280,7 +366,8 @@ proc buffer_clock_pins {net_name} {
         lassign [$iterm getAvgXY] found x y
         set label [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
         set buffer [new_buffer $::pin_buffer_master clock_pin_buffer_$label $x $y]
-        set inner [odb::dbNet_create $block ${label}_clock]
+        place_near $buffer $x $y
+        set inner [odb::dbNet_create $block [unused_name ${label}_clock]]
         $inner setSigType CLOCK
         $iterm disconnect
         $iterm connect $inner
@@ -300,58 +387,199 @@ proc repair_clock_net {net_name} {
     } elseif {[feeds_tree $net]} {
         buffer_clock_pins $net_name
     } else {
-        move_leaf $net_name
+        split_leaf $net_name
     }
 }
 
-proc move_leaf {net_name} {
-    set net [[ord::get_db_block] findNet $net_name]
+# FREE SITES
+# Moved and new clock cells are put by script into the nearest gap of a row that takes them: the
+# legalizer, with every other cell locked, put the leaf buffers of the full channel between two SRAMs
+# 160 to 300 um from their registers, at the channel's end. Each placed cell counts with one site more
+# at each side (the padded cells need it), hard placement blockages and the SRAM edge strips as full.
+proc build_occupancy {} {
+    set block [ord::get_db_block]
+    set ::free_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::free_rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    if {![llength $::free_rows]} {
+        error "the block has no rows"
+    }
+    set ::free_rows [lsort -integer -index 0 $::free_rows]
+    set ::row_base [lindex $::free_rows 0 0]
+    set ::row_height [expr {[lindex $::free_rows 0 1] - [lindex $::free_rows 0 0]}]
+    set ::site_width [lindex $::free_rows 0 4]
+    set ::occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[[$inst getMaster] isBlock] ? 0 : $::site_width}]
+        occupy [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    foreach strip $::edge_strips {
+        occupy {*}$strip
+    }
+}
+
+# Marks a box as taken in every row that it overlaps; rows are keyed by their lower edge.
+proc occupy {x_min y_min x_max y_max} {
+    set first [expr {int(floor(double($y_min - $::row_base) / $::row_height))}]
+    set last [expr {int(ceil(double($y_max - $::row_base) / $::row_height)) - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+        dict lappend ::occupied [expr {$::row_base + $index * $::row_height}] [list $x_min $x_max]
+    }
+}
+
+# The legal place nearest to a wanted lower-left corner where the master fits between the taken
+# intervals of a row, as {x y orientation}; the place is taken at once.
+proc free_spot {master x y} {
+    set width [$master getWidth]
+    set best {}
+    foreach row $::free_rows {
+        lassign $row y_min y_max x_min x_max site orient
+        set dy [expr {abs($y_min - $y)}]
+        if {[llength $best] && $dy >= [lindex $best 0]} {
+            continue
+        }
+        set taken [expr {[dict exists $::occupied $y_min] ? [lsort -integer -index 0 [dict get $::occupied $y_min]] : {}}]
+        lappend taken [list $x_max $x_max]
+        set cursor $x_min
+        foreach interval $taken {
+            lassign $interval start end
+            set gap_end [expr {min($start, $x_max)}]
+            set want [expr {min(max($x, $cursor), $gap_end - $width)}]
+            set want [expr {$x_min + (($want - $x_min) / $site) * $site}]
+            if {$want < $cursor} {
+                incr want $site
+            }
+            if {$want + $width <= $gap_end} {
+                set cost [expr {abs($want - $x) + $dy}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $want $y_min $orient]
+                }
+            }
+            set cursor [expr {max($cursor, $end)}]
+        }
+    }
+    if {![llength $best]} {
+        error "no free place for a [$master getName] in any row"
+    }
+    lassign $best cost spot_x spot_y orient
+    occupy [expr {$spot_x - $::site_width}] $spot_y [expr {$spot_x + $width + $::site_width}] [expr {$spot_y + $::row_height}]
+    return [list $spot_x $spot_y $orient]
+}
+
+# Puts a cell with its middle as near to a point as a free place allows; returns the distance in um.
+proc place_near {inst x y} {
+    set master [$inst getMaster]
+    lassign [free_spot $master [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] spot_x spot_y orient
+    $inst setOrient $orient
+    $inst setLocation $spot_x $spot_y
+    $inst setPlacementStatus PLACED
+    return [to_microns [expr {abs($spot_x + [$master getWidth] / 2 - $x) + abs($spot_y + [$master getHeight] / 2 - $y)}]]
+}
+
+# LEAF SPLIT
+# A leaf that misses the aim has its registers grouped along the row direction, each group at most
+# leaf_span wide and tall and at most eight strong. The leaf buffer serves the first group, beside the
+# middle of it; each other group gets a buffer of its own on the same trunk net, beside its own middle.
+# The tree's dummy loads on the leaf go, since the leaf's load is no longer the one they balanced.
+# A leaf that misses again is split at half the span.
+set leaf_span [dict create]
+proc split_leaf {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
     set driver NULL
     set registers {}
+    set dummies {}
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] is_register_clock]} {
-            lappend registers [lrange [$iterm getAvgXY] 1 2]
+            set driver $inst
+        } elseif {[get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] is_register_clock]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend registers [list $x $y $iterm]
+        } elseif {[is_buffer $inst] && ![llength [lmap out [$inst getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? $out : [continue]}}]]} {
+            lappend dummies $inst
         }
     }
     if {$driver eq "NULL" || ![is_buffer $driver] || ![llength $registers]} {
         puts "Warning: clock net $net_name misses the slew limit and has no leaf buffer to move"
         return 0
     }
-    # A leaf that misses again after its move has its dummy loads, cells of the tree with no output,
-    # brought to its buffer as well.
-    if {[dict exists $::moved_leaves [$driver getName]]} {
-        set dummies 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst eq $driver || [llength [lmap out [$inst getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? $out : [continue]}}]]} {
-                continue
-            }
-            $inst setLocation {*}[$driver getLocation]
-            incr dummies
-        }
-        if {!$dummies} {
-            puts "Warning: clock net $net_name misses the slew limit with its leaf buffer moved already"
-        }
-        return $dummies
+    set trunk [[$driver findITerm A] getNet]
+    if {$trunk eq "NULL"} {
+        error "leaf buffer [$driver getName] has no input net"
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 0}]] / [llength $registers]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 1}]] / [llength $registers]}]
-    set nearest [lindex [lsort -real -index 0 [lmap point $registers {
-        list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
-    }]] 0]
+    set span [to_dbu [expr {[dict exists $::leaf_span $net_name] ? [dict get $::leaf_span $net_name] / 2.0 : 60.0}]]
+
+    # groups along x, the direction of the rows and of the SRAMs' pin edges
+    set groups {}
+    set group {}
+    foreach register [lsort -integer -index 0 $registers] {
+        set trial [concat $group [list $register]]
+        set xs [lmap entry $trial {lindex $entry 0}]
+        set ys [lmap entry $trial {lindex $entry 1}]
+        if {[llength $group] && ([llength $trial] > 8 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
+                || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span)} {
+            lappend groups $group
+            set trial [list $register]
+        }
+        set group $trial
+    }
+    lappend groups $group
+
+    foreach dummy $dummies {
+        puts "Clock pin slew: dummy load [$dummy getName] taken off $net_name"
+        odb::dbInst_destroy $dummy
+    }
     if {[[$driver getMaster] getWidth] > [$::leaf_master getWidth]} {
         $driver swapMaster $::leaf_master
     }
-    set master [$driver getMaster]
-    $driver setLocation [expr {[lindex $nearest 1] - [$master getWidth] / 2}] [expr {[lindex $nearest 2] - [$master getHeight] / 2}]
-    dict set ::moved_leaves [$driver getName] [lrange $nearest 1 2]
-    return 1
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $net_name _] _]
+    set index 0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        if {$index == 0} {
+            set buffer $driver
+            set leaf_net $net_name
+        } else {
+            set master [expr {[llength $group] > 4 ? $::leaf_master : $::pin_buffer_master}]
+            set buffer [odb::dbInst_create $block $master [unused_name clock_leaf_$label]]
+            set inner [odb::dbNet_create $block [unused_name ${label}_leaf]]
+            $inner setSigType CLOCK
+            [$buffer findITerm A] connect $trunk
+            [$buffer findITerm X] connect $inner
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            set leaf_net [$inner getName]
+        }
+        set distance [place_near $buffer $x $y]
+        puts [format "Clock pin slew: %s (%s) drives %d registers of %s, %.1f um from their middle" \
+            [$buffer getName] [[$buffer getMaster] getName] [llength $group] $net_name $distance]
+        dict set ::leaf_span $leaf_net [to_microns $span]
+        dict set ::moved_leaves [$buffer getName] [list $x $y]
+        incr index
+    }
+    return [llength $groups]
 }
 
 set moved_leaves {}
 set leaf_nets [slow_clock_leaves]
+build_occupancy
 foreach net_name $leaf_nets {
     repair_clock_net $net_name
 }
@@ -402,21 +630,11 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $port_buffers added; [llength $port_skipped] ports have one or do not switch: $port_skipped"
 
 # SRAM EDGE KEEP-OUT
-# Both SRAM layouts carry their buried n-layer and n-well up to their right edge, and the kit's well rules
-# then want 3.2 um of p-well (NBL.c; NBL.d and NW.b1 want less) up to the n-well of the nearest cell,
-# which reaches 0.24 um past the cell's edge. A placement blockage keeps that strip beside each SRAM,
-# and past its corners, free of cells and fill; the cells standing in it move along their rows.
-set keep_out [to_dbu 3.44]
-set edge_strips {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
-        continue
-    }
-    set box [$inst getBBox]
-    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMin] - $keep_out : [$box xMax]}]
-    set strip [list $edge [expr {[$box yMin] - $keep_out}] [expr {$edge + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+# A placement blockage keeps each SRAM edge strip free of cells and fill; the cells standing in it move
+# along their rows.
+# The strips are laid out before the clock repairs below, which keep clear of them.
+foreach strip $edge_strips {
     odb::dbBlockage_create $block {*}$strip
-    lappend edge_strips $strip
 }
 
 proc in_strip {inst} {
@@ -453,8 +671,10 @@ proc extract_again {} {
 proc report_leaves {} {
     dict for {name target} $::moved_leaves {
         set inst [[ord::get_db_block] findInst $name]
-        lassign [$inst getLocation] x y
-        puts [format "%s (%s) placed %.1f um from its target" $name [[$inst getMaster] getName] \
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts [format "%s (%s) placed %.1f um from the middle of its registers" $name [[$inst getMaster] getName] \
             [to_microns [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]]]
     }
 }
@@ -468,10 +688,11 @@ report_leaves
 extract_again
 set leaf_nets [slow_clock_leaves]
 start_edits
+build_occupancy
 foreach net_name $leaf_nets {
     repair_clock_net $net_name
 }
-puts "Second round: [llength $leaf_nets] clock leaves and [repair_slew] data nets over their slew limits"
+puts "Second round: [llength $leaf_nets] clock leaves and [repair_slew] data nets over their slew or load limits"
 route_edits
 report_leaves
 extract_again
@@ -480,8 +701,8 @@ extract_again
 # The moved leaves shift their registers' clocks, so hold is timed again at the fast corner on the
 # extracted ECO route and repaired with the margin of the earlier rounds.
 proc report_state {stage} {
-    puts [format "%s: %d clock leaves over %.3f ns at the typical corner, %d data nets over their slew limits; setup %.3f (TNS %.3f) ns at the slow corner, hold %.3f (TNS %.3f) ns at the fast one" \
-        $stage [llength [slow_clock_leaves]] $::clock_pin_slew [llength [slow_data_nets]] {*}[corner_slacks]]
+    puts [format "%s: %d clock leaves over %.3f ns at the typical corner, %d data nets over their slew limits, %d within %.0f%% of their load limits; setup %.3f (TNS %.3f) ns at the slow corner, hold %.3f (TNS %.3f) ns at the fast one" \
+        $stage [llength [slow_clock_leaves]] $::clock_pin_slew [llength [slow_data_nets]] [llength [heavy_data_nets]] [expr {100 * (1 - $::load_margin)}] {*}[corner_slacks]]
 }
 
 report_state "After the ECO route"
