@@ -34,6 +34,10 @@ proc start_edits {} {
 # net breaks the antenna rule, in up to three rounds.
 proc route_edits {} {
     set block [ord::get_db_block]
+
+    # clock nets that the edits added above the leaf level keep to Metal4 and Metal5 as well
+    keep_net_layers [lmap net [clock_nets_above_leaves] {$net getName}] Metal4-Metal5
+
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -537,6 +541,23 @@ proc split_leaf {net_name} {
         set group $trial
     }
     lappend groups $group
+
+    # The trunk net keeps to the fanout limit of 8: with less room, the registers are shared out
+    # evenly by position over as many buffers as it takes.
+    set room [expr {8 - [llength [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] && ![is_diode [$iterm getInst]] ? $iterm : [continue]}}]]}]
+    if {[llength $groups] - 1 > $room} {
+        set sorted [concat {*}$groups]
+        set count [expr {$room + 1}]
+        set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+        set groups {}
+        for {set index 0} {$index < $count} {incr index} {
+            set members [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            if {[llength $members]} {
+                lappend groups $members
+            }
+        }
+        puts "Clock pin slew: [$trunk getName] takes [expr {$count - 1}] more loads, so $net_name is split in [llength $groups]"
+    }
 
     foreach dummy $dummies {
         puts "Clock pin slew: dummy load [$dummy getName] taken off $net_name"
