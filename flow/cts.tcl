@@ -254,6 +254,179 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 
+# PORT REGISTER ALIGNMENT
+# The tree builder delays the top's registers by a chain of buffers at the root, to meet the blocks'
+# registers, but it balances against the blocks' clock tree paths, which their gated branches stretch.
+# The registers on both sides of the blocks' data ports must meet within the transfer budget, so buffers
+# come off the root end of that chain until the top's port registers arrive, on average, when the
+# blocks' own do (the block's clock pin plus the mean latency of its port registers, from its view).
+proc port_register_clock_pins {cells} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc align_port_registers {blocks latency_file} {
+    set file [open $latency_file]
+    set text [read $file]
+    close $file
+    if {![regexp {port_register_latency ([0-9.]+)} $text -> block_latency]} {
+        error "$latency_file gives no port register latency"
+    }
+    set top_pins [dict create]
+    set block_arrivals {}
+    foreach inst $blocks {
+        set name [$inst getName]
+        lappend block_arrivals [get_property [get_pins $name/clk] arrival_max_rise]
+        foreach pin [get_pins $name/*] {
+            set port [file tail [get_full_name $pin]]
+            if {[regexp {^(clk|ring_|rst_n|scan_|test_mode)} $port]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set cells [get_fanin -to $pin -startpoints_only -flat -only_cells]
+            } else {
+                set cells [get_fanout -from $pin -endpoints_only -flat -only_cells]
+            }
+            foreach clock_pin [port_register_clock_pins $cells] {
+                dict set top_pins [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    if {![dict size $top_pins]} {
+        error "no register found at the blocks' data pins"
+    }
+    set top_mean [mean [lmap pin [dict values $top_pins] {get_property $pin arrival_max_rise}]]
+    set block_mean [expr {[mean $block_arrivals] + $block_latency}]
+    set excess [expr {$top_mean - $block_mean}]
+    puts [format "Port registers: the top's %d at %.3f ns on average, the blocks' at %.3f ns (clock pins %.3f plus %.3f)" \
+        [dict size $top_pins] $top_mean $block_mean [mean $block_arrivals] $block_latency]
+
+    # the run of single-load buffers next to the clock port, on the way to a top port register
+    set pin [sta::sta_to_db_pin [lindex [dict values $top_pins] 0]]
+    set path {}
+    while {1} {
+        set driver [lindex [lmap iterm [[$pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set pin [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set path [linsert $path 0 [$driver getInst]]
+    }
+    set chain {}
+    foreach inst $path {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "" || [$output getNet] eq "NULL"} {
+            break
+        }
+        lappend chain $inst
+        if {[llength [[$output getNet] getITerms]] != 2} {
+            break
+        }
+    }
+
+    # buffers off the root end while that brings the means closer
+    set removed {}
+    set shift 0.0
+    foreach inst [lrange $chain 0 end-1] {
+        set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+        if {abs($excess - $shift - $delay) >= abs($excess - $shift)} {
+            break
+        }
+        lappend removed $inst
+        set shift [expr {$shift + $delay}]
+    }
+    if {[llength $removed]} {
+        set root_net [[[lindex $removed 0] findITerm A] getNet]
+        set kept [lindex $chain [llength $removed]]
+        [$kept findITerm A] disconnect
+        [$kept findITerm A] connect $root_net
+        foreach inst $removed {
+            set output [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne $root_net && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    puts [format "Port registers: %d of %d buffers taken off the root chain, %.3f ns earlier at the top" \
+        [llength $removed] [llength $chain] $shift]
+}
+
+# GATED LEAVES
+# A clock gate that drives its registers directly is a sink of a leaf like any register, so its
+# registers come a gate's delay after their neighbours. At the top such gates feed the ACK port's
+# registers, which are held to the mean arrival: each one that is late by more than half its leaf
+# buffer's delay moves to the net above that buffer, where the net has room for one more load.
+# The timer's pin of a database pin, with the brackets of the cell's name taken literally.
+proc sta_pin {iterm} {
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+        error "no single timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+proc raise_gated_leaves {} {
+    set block [ord::get_db_block]
+    set free_pins {}
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        lappend free_pins [get_property $pin arrival_max_rise]
+    }
+    set mean_all [mean $free_pins]
+    set raised 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set input [$gate findITerm CLK]
+        if {$output eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set registers [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set leaf_driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {![llength $registers] || $leaf_driver eq "" || ![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+            continue
+        }
+        set above [[$leaf_driver findITerm A] getNet]
+        if {$above eq "NULL" || [llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= 8} {
+            continue
+        }
+        set late [expr {[mean [lmap iterm $registers {get_property [sta_pin $iterm] arrival_max_rise}]] - $mean_all}]
+        set step [expr {[get_property [get_pins [$leaf_driver getName]/X] arrival_max_rise] - [get_property [get_pins [$leaf_driver getName]/A] arrival_max_rise]}]
+        if {$late > $step / 2} {
+            $input disconnect
+            $input connect $above
+            incr raised
+            puts [format "Gated leaf: %s moves above %s, its registers %.3f ns after the mean" [$gate getName] [$leaf_driver getName] $late]
+        }
+    }
+    return $raised
+}
+
+if {[llength $hardened_blocks]} {
+    estimate_parasitics -placement
+    puts "Gated leaves raised: [raise_gated_leaves]"
+    estimate_parasitics -placement
+    align_port_registers $hardened_blocks $::env(BLOCK_LATENCY)
+}
+
+
 # TIMING REPAIR
 # Setup first, then hold with 0.1 ns in hand, which the SRAM inputs need at the fast corner.
 estimate_parasitics -placement

@@ -93,7 +93,7 @@ $(BUILD)/%/views.sdc: $(call content_stamp,views_sdc,,VIEWS_SDC_LINES)
 VIEWS_SDC_LINES = set constraint_mode func$(newline)set sdc_for_views 1$(newline)source constraints/$*.sdc$(newline)
 
 define view_rule
-$(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
+$(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_$(2).latency $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) FINAL_STAGE=$(FINAL_$(1)) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
 	$(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
 endef
@@ -135,6 +135,8 @@ BLOCK_LIBS_TYP_arq_slice :=
 BLOCK_LIBS_TYP_arq_top := $(BUILD)/arq_slice/arq_slice_typ.lib
 BLOCK_GDS_arq_slice :=
 BLOCK_GDS_arq_top := $(BUILD)/arq_slice/arq_slice.gds
+BLOCK_LATENCY_arq_slice :=
+BLOCK_LATENCY_arq_top := $(BUILD)/arq_slice/arq_slice_slow.latency
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS RUN_OPENROAD
 ROUTE_SCRIPTS := flow/route_settings.tcl flow/wire_rc.tcl flow/stage_checks.tcl flow/metal5_rule.tcl \
     flow/read_layout.tcl
@@ -153,7 +155,7 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),
 endef
 
 define route_rules
-$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def,RUN_OPENROAD))
+$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def $(BLOCK_LATENCY_$(1)),RUN_OPENROAD,BLOCK_LATENCY="$(BLOCK_LATENCY_$(1))"))
 $(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),12_eco,eco_timing,$(BUILD)/$(1)/11_route.def,RUN_OPENROAD,ECO_FROM=11_route ECO_TO=12_eco ROUTE_CORNERS=fast))

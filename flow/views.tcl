@@ -37,3 +37,33 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS)/views.sdc
 read_spef $::env(RESULTS)/$::env(FINAL_STAGE)_$::env(CORNER).spef
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(RESULTS)/$::env(LEVEL)_$::env(CORNER).lib
+
+# PORT REGISTER LATENCY
+# The mean clock arrival at the core-clock registers next to the data ports, for the top's tree to meet.
+set port_clock_pins [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[regexp {^(ring_|rst_n|scan_|test_mode)} [get_full_name $port]]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+                dict set port_clock_pins [get_full_name $pin] [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+}
+if {![dict size $port_clock_pins]} {
+    error "no register found at the data ports"
+}
+set arrivals [dict values $port_clock_pins]
+set channel [open $::env(RESULTS)/$::env(LEVEL)_$::env(CORNER).latency w]
+puts $channel [format "port_register_latency %.4f ns over %d clock pins, from %.4f to %.4f" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $channel
