@@ -414,13 +414,21 @@ Domains
      - the ring side of node 0 and of each slice's node
 
 There is no divided or generated clock. Clock nets above the leaf level run
-on Metal4 and Metal5. Each slice has its own tree from its ``clk`` pin, and
-the top's tree balances the top's port registers to the slice's clock
-latency as its Liberty views give it. The SRAM clock pins are taken from the
-tree ahead of their wrapper registers (see the hold budget). Register groups
-with a common enable (per-flow state, counters, configuration, mirror rows)
-run behind clock gates, ``sg13g2_slgcp_1`` inside the ``arq_clock_gate``
-wrapper.
+on Metal4 and Metal5. Each slice has its own tree from its ``clk`` pin. The
+top's tree builder balances the slices' clock pins against the clock tree
+paths of the slice's Liberty views, which the slice's gated branches
+stretch, so it delays the top's registers by a buffer chain at the root. The
+tree stage then takes buffers off that chain until the top's registers at the
+slice ports arrive, on average, with the slice's port registers (the slice's
+views give their mean latency, 1.82 ns at the slow corner). The SRAM clock
+pins are taken from the tree ahead of their wrapper registers (see the hold
+budget). Register groups with a common enable (per-flow state, counters,
+configuration, mirror rows) run behind clock gates, ``sg13g2_slgcp_1`` inside
+the ``arq_clock_gate`` wrapper. The ACK builder's entry register, which
+``ack_ready`` loads, has one gate for each eight bits, so that each gate is a
+leaf of the tree and the ACK port's registers stay near the mean arrival; at
+the top a gate that drives its registers directly moves above its leaf buffer
+when they come late by more than half that buffer's delay.
 
 Crossings
 ~~~~~~~~~

@@ -206,29 +206,38 @@ module arq_ack_builder (
 
     // ENTRY REGISTER
     // Both beats of an entry come from this one read, so later records cannot tear it. The load,
-    // which follows ack_ready, opens a clock gate rather than selecting each bit: as a load enable it
-    // reached the 88 bits through a buffer tree and a multiplexer each, past the MAC's input budget.
-    reg  [4:0]       entry_flow;
-    reg  [15:0]      entry_start;
-    reg  [63:0]      entry_bitmap;
-    reg  [7:0]       entry_good;
-    reg  [7:0]       entry_bad;
-    wire             entry_clk;
+    // which follows ack_ready, opens clock gates rather than selecting each bit: as a load enable it
+    // reached the 101 bits through a buffer tree and a multiplexer each, past the MAC's input budget.
+    // Each gate clocks at most eight bits, so that the tree takes it as a leaf: behind one gate, the
+    // bits' clock came 1.1 ns after the other ACK port registers'.
+    localparam ENTRY_BITS = 101;
 
-    arq_clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (entry_load),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-    );
+    wire [ENTRY_BITS-1:0] entry_next = {flow_read, entry_read, counts_read};
+    reg  [ENTRY_BITS-1:0] entry_q;
 
-    always @(posedge entry_clk) begin
-        entry_flow <= flow_read;
-        entry_start <= entry_read[79:64];
-        entry_bitmap <= entry_read[63:0];
-        entry_good <= counts_read[7:0];
-        entry_bad <= counts_read[15:8];
-    end
+    generate
+        for (g = 0; g < ENTRY_BITS; g = g + 8) begin : g_entry
+            localparam WIDTH = (ENTRY_BITS - g < 8) ? ENTRY_BITS - g : 8;
+            wire entry_clk;
+
+            arq_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (entry_load),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_q[g +: WIDTH] <= entry_next[g +: WIDTH];
+            end
+        end
+    endgenerate
+
+    wire [4:0]       entry_flow = entry_q[100:96];
+    wire [15:0]      entry_start = entry_q[95:80];
+    wire [63:0]      entry_bitmap = entry_q[79:16];
+    wire [7:0]       entry_good = entry_q[7:0];
+    wire [7:0]       entry_bad = entry_q[15:8];
 
     // PAYLOAD SEQUENCER
     always @(posedge clk or negedge rst_n) begin
@@ -282,9 +291,10 @@ module arq_ack_builder (
         end
     end
 
-    // The next number is counted ahead, and ack_ready only opens the clock gate of both counters: as
-    // a load enable, synthesis folded it into the increment's carry chain, 15 gates deep. The gate is
-    // open in reset, as the mirror's are.
+    // The next number is counted ahead, so that ack_ready only loads it. Its own register is behind a
+    // clock gate: as a load enable, synthesis folded ack_ready into the increment's carry chain, 15
+    // gates deep. The gate is open in reset, as the mirror's are. payload_number drives the ACK port
+    // and stays on the free clock, where its load is one multiplexer.
     reg  [15:0]      payload_number_next;
     wire             number_clk;
 
@@ -295,12 +305,18 @@ module arq_ack_builder (
         .gated_clk (number_clk)
     );
 
-    always @(posedge number_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             payload_number <= 16'd0;
+        end else if (beat_taken && beat_header) begin
+            payload_number <= payload_number_next;
+        end
+    end
+
+    always @(posedge number_clk or negedge rst_n) begin
+        if (!rst_n) begin
             payload_number_next <= 16'd1;
         end else begin
-            payload_number <= payload_number_next;
             payload_number_next <= payload_number_next + 16'd1;
         end
     end
