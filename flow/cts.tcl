@@ -312,41 +312,24 @@ proc align_port_registers {blocks latency_file} {
     puts [format "Port registers: the top's %d at %.3f ns on average, the blocks' at %.3f ns (clock pins %.3f plus %.3f)" \
         [dict size $top_pins] $top_mean $block_mean [mean $block_arrivals] $block_latency]
 
-    # the run of single-load buffers next to the clock port, on the way to a top port register
-    set pin [sta::sta_to_db_pin [lindex [dict values $top_pins] 0]]
-    set path {}
-    while {1} {
-        set driver [lindex [lmap iterm [[$pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        if {$driver eq ""} {
-            break
+    # Every chain of single-load buffers in the core clock's network whose sinks are the top's own
+    # registers and clock gates loses the same delay: the tree builder balanced them with one another.
+    set trimmed 0
+    set shifts {}
+    foreach chain [delay_chains [[[ord::get_db_block] findBTerm clk] getNet]] {
+        set removed {}
+        set shift 0.0
+        foreach inst [lrange $chain 0 end-1] {
+            set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+            if {abs($excess - $shift - $delay) >= abs($excess - $shift)} {
+                break
+            }
+            lappend removed $inst
+            set shift [expr {$shift + $delay}]
         }
-        set pin [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-        set path [linsert $path 0 [$driver getInst]]
-    }
-    set chain {}
-    foreach inst $path {
-        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "" || [$output getNet] eq "NULL"} {
-            break
+        if {![llength $removed]} {
+            continue
         }
-        lappend chain $inst
-        if {[llength [[$output getNet] getITerms]] != 2} {
-            break
-        }
-    }
-
-    # buffers off the root end while that brings the means closer
-    set removed {}
-    set shift 0.0
-    foreach inst [lrange $chain 0 end-1] {
-        set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
-        if {abs($excess - $shift - $delay) >= abs($excess - $shift)} {
-            break
-        }
-        lappend removed $inst
-        set shift [expr {$shift + $delay}]
-    }
-    if {[llength $removed]} {
         set root_net [[[lindex $removed 0] findITerm A] getNet]
         set kept [lindex $chain [llength $removed]]
         [$kept findITerm A] disconnect
@@ -354,13 +337,78 @@ proc align_port_registers {blocks latency_file} {
         foreach inst $removed {
             set output [[$inst findITerm X] getNet]
             odb::dbInst_destroy $inst
-            if {$output ne $root_net && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+            if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
                 odb::dbNet_destroy $output
             }
         }
+        incr trimmed [llength $removed]
+        lappend shifts [format %.3f $shift]
     }
-    puts [format "Port registers: %d of %d buffers taken off the root chain, %.3f ns earlier at the top" \
-        [llength $removed] [llength $chain] $shift]
+    puts "Port registers: $trimmed buffers taken off [llength $shifts] chains, which now arrive earlier by $shifts ns"
+}
+
+# The uppermost chains of single-load buffers below a clock net, each from its first buffer on, that
+# reach no hardened block.
+proc clock_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc reaches_block {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return 1
+            }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return 0
+}
+
+proc delay_chains {root} {
+    set chains {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [clock_loads $net] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [output_net $inst] eq "NULL"} {
+                continue
+            }
+            # a chain starts at a buffer whose output net has one load, a buffer too
+            set chain [list $inst]
+            set next [output_net $inst]
+            while {[llength [clock_loads $next]] == 1} {
+                set follower [[lindex [clock_loads $next] 0] getInst]
+                if {![string match sg13g2_buf_* [[$follower getMaster] getName]] || [output_net $follower] eq "NULL"} {
+                    break
+                }
+                lappend chain $follower
+                set next [output_net $follower]
+            }
+            # a chain below another one would lose the delay twice
+            if {[llength $chain] > 1 && ![reaches_block $next]} {
+                lappend chains $chain
+            } else {
+                lappend pending $next
+            }
+        }
+    }
+    return $chains
 }
 
 # GATED LEAVES
