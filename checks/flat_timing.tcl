@@ -31,7 +31,38 @@ foreach instance $instances {
 # logic now drives, so they are left out there, and an exception from a block port runs through its pin.
 set ::clock_tree_built 1
 set ::constraint_mode $mode
+
+# The top's port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where each slice is one cell: the slices' registers stay out of that mean here too.
+proc top_reference {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[llength [lmap instance $::instances {expr {[string match $instance/* $name] ? 1 : [continue]}}]]} {
+            continue
+        }
+        lappend arrivals [list [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}] $pin]
+    }
+    if {![llength $arrivals]} {
+        error "flat timing: no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0 1]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
+rename ::source ::flat_top_source
+proc ::source {path} {
+    uplevel #0 [list ::flat_top_source $path]
+    if {[file tail $path] eq "sdc.tcl"} {
+        proc ::at_mean_arrival {clock} {
+            return [top_reference $clock]
+        }
+    }
+}
 source $::env(FLAT_TOP_SDC)
+rename ::source {}
+rename ::flat_top_source ::source
 
 # Commands that set clocks, port delays, drivers, loads, derates and design rules do nothing inside
 # a block copy, get_ports gives the copy's pins, and an exception from those pins runs through them.
