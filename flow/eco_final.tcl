@@ -492,6 +492,65 @@ proc place_near {inst x y} {
     return [to_microns [expr {abs($spot_x + [$master getWidth] / 2 - $x) + abs($spot_y + [$master getHeight] / 2 - $y)}]]
 }
 
+# CLOCK NETS WITH ROOM
+proc input_loads {net} {
+    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![is_diode [$iterm getInst]] ? $iterm : [continue]}}]]
+}
+
+# The port at the root of a clock net, up through buffers and clock gates.
+proc clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq ""} {
+            return NULL
+        }
+        set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+}
+
+# The net below a clock port, through buffers only, whose buffer driver is nearest to a point and
+# which has room for one more load; the excluded net and its own subtree do not count.
+proc nearest_clock_net {root x y excluded} {
+    if {$root eq "NULL"} {
+        return NULL
+    }
+    set best NULL
+    set best_distance 0
+    set pending [list [$root getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq $excluded} {
+            continue
+        }
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver ne "" && [is_buffer $driver] && [input_loads $net] < 8} {
+            lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # LEAF SPLIT
 # A leaf that misses the aim has its registers grouped along the row direction, each group at most
 # leaf_span wide and tall and at most eight strong. The leaf buffer serves the first group, beside the
@@ -543,9 +602,28 @@ proc split_leaf {net_name} {
     lappend groups $group
 
     # The trunk net keeps to the fanout limit of 8: with less room, the registers are shared out
-    # evenly by position over as many buffers as it takes.
-    set room [expr {8 - [llength [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] && ![is_diode [$iterm getInst]] ? $iterm : [continue]}}]]}]
-    if {[llength $groups] - 1 > $room} {
+    # evenly by position over as many buffers as it takes. A full trunk keeps the groups, and each
+    # group but the largest takes its clock from the nearest net of the same clock that has room
+    # (at the top a lockup latch stood 1,264 um from its ring clock leaf, on a full trunk).
+    set room [expr {8 - [input_loads $trunk]}]
+    set sources {}
+    if {$room == 0 && [llength $groups] > 1} {
+        set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+        set kept [list [lindex $groups 0]]
+        foreach group [lrange $groups 1 end] {
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+            set source [nearest_clock_net [clock_root $trunk] $x $y $net]
+            if {$source eq "NULL"} {
+                lset kept 0 [concat [lindex $kept 0] $group]
+            } else {
+                lappend kept $group
+                lappend sources $source
+                puts "Clock pin slew: [llength $group] registers of $net_name take their clock from [$source getName]"
+            }
+        }
+        set groups $kept
+    } elseif {[llength $groups] - 1 > $room} {
         set sorted [concat {*}$groups]
         set count [expr {$room + 1}]
         set size [expr {int(ceil(double([llength $sorted]) / $count))}]
@@ -579,7 +657,7 @@ proc split_leaf {net_name} {
             set buffer [odb::dbInst_create $block $master [unused_name clock_leaf_$label]]
             set inner [odb::dbNet_create $block [unused_name ${label}_leaf]]
             $inner setSigType CLOCK
-            [$buffer findITerm A] connect $trunk
+            [$buffer findITerm A] connect [expr {[llength $sources] ? [lindex $sources $index-1] : $trunk}]
             [$buffer findITerm X] connect $inner
             foreach entry $group {
                 set iterm [lindex $entry 2]
