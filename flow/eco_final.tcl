@@ -105,6 +105,13 @@ proc signal_pins {net} {
     return [lmap iterm [$net getITerms] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]
 }
 
+# A name stem from a net or pin name, which Verilog takes as an identifier: the name's letters, digits
+# and underscores, with an "n" in front where it would begin with a digit.
+proc name_label {name} {
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    return [expr {[regexp {^[0-9]} $label] ? "n$label" : $label}]
+}
+
 # A name that no cell or net of the block has yet: the stem itself, or the stem with the first free
 # number appended (a net repaired in an earlier round keeps its name).
 proc unused_name {stem} {
@@ -267,7 +274,7 @@ proc repair_slew {} {
             $inst swapMaster [[ord::get_db] findMaster $target]
         } else {
             lassign [$driver getAvgXY] found x y
-            set label [string trim [regsub -all {[^A-Za-z0-9]+} $net_name _] _]
+            set label [name_label $net_name]
             set buffer [new_buffer $::buffer_master slew_buffer_$label $x $y]
             set inner [odb::dbNet_create $block [unused_name ${label}_slew]]
             $driver disconnect
@@ -368,7 +375,7 @@ proc buffer_clock_pins {net_name} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
-        set label [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
+        set label [name_label $pin]
         set buffer [new_buffer $::pin_buffer_master clock_pin_buffer_$label $x $y]
         place_near $buffer $x $y
         set inner [odb::dbNet_create $block [unused_name ${label}_clock]]
@@ -644,7 +651,7 @@ proc split_leaf {net_name} {
     if {[[$driver getMaster] getWidth] > [$::leaf_master getWidth]} {
         $driver swapMaster $::leaf_master
     }
-    set label [string trim [regsub -all {[^A-Za-z0-9]+} $net_name _] _]
+    set label [name_label $net_name]
     set index 0
     foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
@@ -718,7 +725,7 @@ foreach bterm [$block getBTerms] {
     } else {
         error "port $name is [$direction], which the ECO does not buffer"
     }
-    set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    set label [name_label $name]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [$buffer_master getWidth] / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 - [$buffer_master getHeight] / 2}]
