@@ -95,7 +95,7 @@ or layout run that covers it.
        Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
        channel rows for delay cells.
      - hold at the fast corner after the tree, on the slice and flat
-     - slice: fast-corner hold +0.095 ns in sign-off (clean-checkout run), with the SRAMs clocked 0.13 to 0.38 ns ahead of their wrappers; flat timing still fails (hold -1.262 ns at the slow corner) although the slices' views now carry their insertion delay, since the slice's registers spread over 1.87 ns of latency after its final ECO
+     - slice: fast-corner hold +0.108 ns in its passing sign-off (runs/13-clock-pins-and-ack-port.rst), with the SRAMs clocked ahead of their wrappers; flat timing has no miss inside the slices or across their ports (the -1.262 ns of an earlier record was the script's own fault, which left the slice's crossing exceptions out); its only misses are the top's egress outputs, listed in signoff/pending
    * - The pointer table's write mask was tied. Writing flow 2's field then
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor

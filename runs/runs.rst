@@ -130,3 +130,25 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,233,200
      - `clean-checkout sign-off <12-clean-signoff.rst>`_
+   * - 11
+     - a24fce0
+     - slice
+     - final ECO, whole sign-off
+     - +0.740
+     - 0
+     - +0.108
+     - none
+     - 0
+     - 1,741,100
+     - `clock pins and ACK port <13-clock-pins-and-ack-port.rst>`_
+   * - 12
+     - a24fce0
+     - top
+     - tree alignment, final ECO, whole sign-off
+     - +0.350
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 8,231,000
+     - `clock pins and ACK port <13-clock-pins-and-ack-port.rst>`_
