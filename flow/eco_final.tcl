@@ -820,6 +820,54 @@ if {[lindex [corner_slacks] 2] < 0.05} {
     report_state "After the hold repair"
 }
 
+# OUTPUT HOLD AT THE TOP
+# The top's outputs are the chip's, and their zero minimum delay counts from the clock arrival at a
+# reference register. With the 5% early and late derates that arrival spreads by a tenth of the
+# latency, and a timer may take either end and another register: flat timing read -0.109 ns where
+# this flow read +0.074 ns, a seventh of the latency apart, and still -0.027 ns with a tenth in hand.
+# Each output of a level with hardened blocks whose hold slack is under the margin plus a fifth of
+# the top registers' mean latency at the fast corner has the buffer that drives it alone replaced by
+# the smallest delay cell that covers it. Their setup has over 3 ns to spare.
+set hardened_blocks [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
+}]
+if {[llength $hardened_blocks]} {
+    set latencies {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        lappend latencies [get_property $pin arrival_min_rise]
+    }
+    set output_margin [expr {0.05 + 0.2 * [tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    start_edits
+    set slowed {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [lindex [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq "" || ![is_buffer $driver] || [llength [signal_pins [$bterm getNet]]] != 1} {
+            continue
+        }
+        foreach cell $delay_cells {
+            if {[get_property $port slack_min] >= $output_margin} {
+                break
+            }
+            $driver swapMaster [[ord::get_db] findMaster $cell]
+        }
+        if {[[$driver getMaster] getName] in $delay_cells} {
+            lappend slowed "$name ([[$driver getMaster] getName])"
+        }
+    }
+    puts [format "Output hold: %d outputs under %.3f ns of hold slack get a delay cell: %s" [llength $slowed] $output_margin $slowed]
+    if {[llength $slowed]} {
+        route_edits
+        extract_again
+        report_state "After the output delay cells"
+    }
+}
+
 # FILLER CELLS
 # Fill that the placer put into an SRAM edge strip is taken out again; any other cell there stops the stage.
 filler_placement $fillers
