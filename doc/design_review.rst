@@ -95,7 +95,7 @@ or layout run that covers it.
        Clock the SRAMs 0.15 ns ahead of their wrapper registers and reserve
        channel rows for delay cells.
      - hold at the fast corner after the tree, on the slice and flat
-     - slice: fast-corner hold +0.108 ns in its passing sign-off (runs/13-clock-pins-and-ack-port.rst), with the SRAMs clocked ahead of their wrappers; flat timing has no miss inside the slices or across their ports (the -1.262 ns of an earlier record was the script's own fault, which left the slice's crossing exceptions out); its only misses are the top's egress outputs, listed in signoff/pending
+     - slice: fast-corner hold +0.108 ns in its passing sign-off (runs/13-clock-pins-and-ack-port.rst), with the SRAMs clocked ahead of their wrappers; flat timing passes in both modes at both corners, hold +0.059 ns at the fast corner (the -1.262 ns of an earlier record was the script's own fault, which left the slice's crossing exceptions out)
    * - The pointer table's write mask was tied. Writing flow 2's field then
        overwrites the unread fields of flows 0, 1 and 3 in the same row.
      - minor

@@ -102,12 +102,52 @@ clock leaf (595 ps of clock slew). Its trunk net was full, so the ECO could
 not split it; a group on a full trunk now takes its clock from the nearest
 net of the same clock with room.
 
+Output hold at the top
+----------------------
+
+With both levels passing their sign-off, flat timing still read -0.109 ns
+of hold at the fast corner on 77 of the top's outputs (egress and
+``ingress_tready``). Their zero minimum delay counts from the clock arrival
+at a reference register (``u_ack_builder.entry_q[2]``). The flat timer
+takes that register's late arrival (1.460 ns with the 5% derate), the top's
+sign-off its early one (1.302 ns there, 1.277 ns in the flat session), and
+the sign-off passed the same outputs by +0.074 ns. The final ECO now gives
+each output of the top that is driven by a buffer of its own a delay cell
+in that buffer's place where its hold slack, in the flow's reading, is under
+0.05 ns plus a share of the top registers' mean fast-corner latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the latency
+     - Margin
+     - Outputs with a delay cell
+     - Flat hold, fast corner
+   * - none (sign-off layout above)
+     - 0.05 ns
+     - 0
+     - -0.109 ns
+   * - a tenth
+     - 0.176 ns
+     - 93
+     - -0.027 ns
+   * - a fifth
+     - 0.301 ns
+     - 100
+     - +0.059 ns
+
+The outputs' setup has over 3.6 ns to spare at the slow corner. The step
+runs only at a level with hardened blocks, so the slice was not built again
+for it.
+
 Results
 -------
 
-The whole sign-off of each level on the layouts of commit a24fce0, the
-slice's first (``signoff run``, eight cores, 31 minutes) and then the top's
-(``--record``, twelve cores, 16 minutes)::
+The whole sign-off of each level, the slice's on the layout of commit
+a24fce0 (``signoff run``, eight cores, 31 minutes) and the top's on that of
+commit c295ca1, with the output delay cells (``--record``, twelve cores, 18
+minutes). Commit c295ca1 builds the same slice, since its one change runs
+only at the top::
 
    SIGNOFF PASS arq_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS arq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -124,7 +164,7 @@ came out the same byte for byte.
 
    * - Figure
      - Clean checkout (12-clean-signoff.rst)
-     - Commit a24fce0
+     - Commit c295ca1
    * - slice setup, hold
      - +0.821, +0.095 ns
      - +0.740, +0.108 ns
@@ -136,16 +176,16 @@ came out the same byte for byte.
      - 0
    * - top setup, hold
      - -0.182, +0.083 ns
-     - +0.350, +0.074 ns
+     - +0.350, +0.103 ns
    * - top clock slew (typical)
      - 595.4 ps
      - 72.5 ps
    * - flat setup, hold (func, slow)
      - -4.419, -1.262 ns (script fault)
-     - +0.217, -0.054 ns
+     - +0.217, +0.303 ns
    * - flat hold (func, fast)
      - -0.667 ns
-     - -0.109 ns, top outputs only
+     - +0.059 ns
    * - port register skew (flat, slow and fast)
      - 0.917, 0.368 ns
      - 0.296, 0.133 ns
@@ -155,12 +195,5 @@ came out the same byte for byte.
    * - top placed cells
      - 22,994
      - 20,906
-
-The flat hold misses are all on the top's outputs (egress and
-``ingress_tready``), whose budgets count from the register nearest the top's
-mean clock arrival (``u_ack_builder.entry_q[2]``). The flat timer takes the
-late arrival of that register for the check (1.460 ns at the fast corner),
-the top's sign-off the early one (1.302 ns there, 1.277 ns in the flat
-session), and passes those outputs by +0.074 ns.
 
 Not run on this state: ``make signoff`` from a clean checkout.

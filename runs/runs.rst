@@ -142,12 +142,12 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 1,741,100
      - `clock pins and ACK port <13-clock-pins-and-ack-port.rst>`_
    * - 12
-     - a24fce0
+     - c295ca1
      - top
      - tree alignment, final ECO, whole sign-off
      - +0.350
      - 0
-     - +0.074
+     - +0.103
      - none
      - 0
      - 8,231,000

@@ -24,16 +24,16 @@ arq_top,bench_egress_cycles_per_lpdu,15.2
 arq_top,bench_ingress_cycles_per_lpdu,17
 arq_top,bench_steady_end_ns,59412.9
 arq_top,bench_steady_start_ns,2652
-arq_top,cell_area_um2,477131
+arq_top,cell_area_um2,477795
 arq_top,core_area_um2,760054
 arq_top,die_area_um2,8.23102e+06
 arq_top,excepted_endpoints,4430
 arq_top,exceptions,12
-arq_top,hold_slack_ns,0.074489
+arq_top,hold_slack_ns,0.103215
 arq_top,max_delays_ns,48.695
 arq_top,period_ns,8.695
-arq_top,power_mw,81.631
+arq_top,power_mw,81.6626
 arq_top,setup_slack_ns,0.35023
 arq_top,synth_cells,14324
 arq_top,timed_endpoints,23277
-arq_top,wire_length_um,1.94804e+06
+arq_top,wire_length_um,1.95523e+06
