@@ -197,6 +197,42 @@ $(BUILD)/$(1)/$(1).gds: $(call content_stamp,$(1).gds,flow/gds.py $(BUILD)/$(1)/
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
+# CELL CLASSES
+# flow/cell_classes.tcl sorts the placed cells of every stage database of a level into the classes that
+# synthesis, scan, the clock tree, repair, hold repair, antenna repair and tie cells give them, and stops
+# on a cell that fits none. The stages that run in OpenROAD are read from their DEF.
+CLASS_STAGES := 2_floorplan.odb 3_grid.odb 4_scan.odb 5_global.odb 6_stitch.odb 7_repair.odb 8_place.odb 9_cts.def \
+    10_groute.odb 11_route.odb 12_eco.def 13_reroute.odb 15_eco.def 16_reroute.odb 14_fill.odb
+class_stages = $(addprefix $(BUILD)/$(1)/,$(filter-out $(FINAL_$(1)).odb,$(CLASS_STAGES)) $(FINAL_$(1)).odb)
+
+define cell_classes_rule
+$(BUILD)/$(1)/cell_classes.txt: $(call content_stamp,$(1).cell_classes,flow/cell_classes.tcl $(BUILD)/$(1)/1_synth.v $(call class_stages,$(1)) $(BLOCK_LEFS_$(1)),RUN_PNR TECH_LEF SC_LEF ADDITIONAL_LEFS)
+	CLASSES_SYNTH=$(BUILD)/$(1)/1_synth.v CLASSES_STAGES="$(call class_stages,$(1))" CLASSES_REPORT=$$@ \
+	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" $(RUN_PNR) -log $(BUILD)/$(1)/cell_classes.log flow/cell_classes.tcl
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call cell_classes_rule,$(level))))
+
+cell-classes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_classes.txt)
+	cat $^
+
+# The case holds a buffer whose name no stage of the flow gives; a missing database stops the script too.
+CLASSES_CASE := tests/cases/cell_classes_unknown
+cell-classes-selftest: flow/cell_classes.tcl $(CLASSES_CASE).def $(CLASSES_CASE).v
+	mkdir -p $(BUILD)/selftest_classes
+	rm -f $(BUILD)/selftest_classes/*
+	! CLASSES_SYNTH=$(CLASSES_CASE).v CLASSES_STAGES=$(CLASSES_CASE).def CLASSES_REPORT=$(BUILD)/selftest_classes/unknown.txt \
+	    $(RUN_PNR) -log $(BUILD)/selftest_classes/unknown.log flow/cell_classes.tcl
+	grep 'fit no class: spare_buffer (sg13g2_buf_1)' $(BUILD)/selftest_classes/unknown.log
+	! CLASSES_SYNTH=$(CLASSES_CASE).v CLASSES_STAGES=$(BUILD)/selftest_classes/missing.odb \
+	    CLASSES_REPORT=$(BUILD)/selftest_classes/missing.txt \
+	    $(RUN_PNR) -log $(BUILD)/selftest_classes/missing.log flow/cell_classes.tcl
+	grep 'missing.odb is missing' $(BUILD)/selftest_classes/missing.log
+	test ! -e $(BUILD)/selftest_classes/unknown.txt
+	test ! -e $(BUILD)/selftest_classes/missing.txt
+
+.PHONY: cell-classes cell-classes-selftest
+
 # HAND-OFF
 # Each level's GDS, abstract, timing views, final netlist, parasitics and constraints.
 HANDOFF := $(BUILD)/handoff
