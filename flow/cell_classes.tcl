@@ -320,11 +320,13 @@ set links [dict create]
 foreach kind {same_leaf other_leaf from_outside} {
     dict set links $kind [list 0 0 0 0.0]
 }
+set scan_leaves [dict create]
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SCD]
     if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
         continue
     }
+    dict set scan_leaves [[$inst findITerm CLK] getNet] 1
     set net [$scan_input getNet]
     set hold_cells 0
     set launch NULL
@@ -530,7 +532,8 @@ foreach {key group label} $classes {
     }
 }
 
-puts $report "\nScan links of $final, traced from each scan input back through buffers and delay cells:"
+puts $report "\nScan links of $final, traced from each scan input back through buffers and delay cells, over\
+    [dict size $scan_leaves] clock leaf nets of scan flops:"
 puts $report [format "  %-44s %8s %18s %12s %18s" link count {with hold cells} {hold cells} {mean distance um}]
 foreach {kind label} {same_leaf {flop to flop on one clock leaf net} other_leaf {flop to flop across leaf nets} from_outside {from a port, latch or block}} {
     lassign [dict get $links $kind] links_count with_hold cells distance
