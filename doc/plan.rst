@@ -1202,3 +1202,34 @@ the top of 6edb7e7).
      - at the top, 9 before slice 0 and 27 between slices
      - inside the slice, ``scan_out`` waited for the falling edge and missed
        its budget by 1.4 ns
+   * - Cells per slice
+     - 16,000
+     - 13,264 from synthesis, 19,409 placed
+     - the layout adds 3,147 repair buffers, 1,502 hold cells, 1,164 tie
+       cells, 1,005 clock tree cells, 195 port buffers and 9 diodes
+   * - Cells at the top
+     - 12,000
+     - 14,324 from synthesis, 20,906 placed
+     - the layout adds 3,892 repair buffers, 1,485 hold cells, 1,124 clock
+       tree cells, 1,108 diodes at the slices' pins, 100 port buffers and 44
+       lockup latches and their tie cells
+   * - Cells in all
+     - about 76,000
+     - 67,380 from synthesis, 98,542 placed
+     - four slices and the top
+   * - Tie cells per slice
+     - about 150, eight pins each
+     - 1,164, one per tied SRAM pin, and 334 buffers behind the tie-high on
+       the reset pins of flops without reset
+     - the repair stage gives each tied SRAM pin a tie cell of its own
+   * - Hold delay cells per slice
+     - about 210, at the SRAM inputs
+     - 254 at the SRAM inputs, 512 on other functional paths and 736 on scan
+       shift paths
+     - the scan chains are stitched before the tree, and most links cross
+       leaf nets
+
+The cell counts are those of the signed-off layouts of commit c295ca1, sorted
+by class in runs/14-cell-classes.rst, which also weighs what the tie cells,
+the shift-path hold cells and the top's diodes would come to with the fixes
+it proposes.

@@ -152,3 +152,6 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,231,000
      - `clock pins and ACK port <13-clock-pins-and-ack-port.rst>`_
+
+The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
+`cell classes <14-cell-classes.rst>`_.
