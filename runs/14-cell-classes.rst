@@ -222,9 +222,10 @@ The Liberty's fanout limit of 8 asks for 59% of them in the slice and 64% at
 the top. The widest nets are scan enable (2,999 and 4,560 scan flops), the
 resets and a tie-high that holds the reset pins of the 1,548 flops without
 reset in the slice (2,663 at the top), since the kit has no flop without a
-reset. The rest follows wire length and slew on the placement's estimates,
-which read some channel nets several times too long (the placement timing
-note in ``flow/physical.mk``). Whether those are needed was not tried.
+reset. The other buffers serve slew and timing on long wires as the
+placement estimates them, and those estimates read some channel nets several
+times too long (the placement timing note in ``flow/physical.mk``). Whether
+all of them are needed was not tried.
 
 Avoidable classes
 -----------------
@@ -269,7 +270,8 @@ at the top, 4,760 in the chip. The per-pin tie cells stand in the full
 channels beside the SRAM pin rows, and a tie net along eight pins of a row
 takes Metal2 or Metal3 there, so the channels' routing must be judged again.
 
-Hold cells on scan shift paths come next, 736 per slice and 542 at the top.
+Hold cells on scan shift paths come next, 736 per slice and 542 at the top
+(shift paths, both modes and scan enable in the first table).
 The chains are stitched after global placement, in lanes by position, before
 the tree exists. A link between two flops of one clock leaf net needs almost
 no hold cell, since it sees one leaf's skew. Links across leaf nets take
@@ -301,7 +303,8 @@ them:
      - 516
 
 The tree stage repairs hold on these links to 0.1 ns, because the flow's
-constraints leave ``scan_en`` free, and the final ECO again to 0.05 ns. A
+constraints leave ``scan_en`` free, and the routed and final ECOs again to
+0.05 ns. A
 second stitch in the tree stage, after the tree and before its hold repair,
 that keeps the flops of one leaf net together and steps between leaves of
 one branch, leaves about one cross-leaf link per leaf net (606 in the
@@ -312,13 +315,15 @@ fewer in the chip. Links within a leaf net run 16.7 um on average against
 
 At the top, 1,108 diodes stand at the slices' pins, because
 ``flow/route_global.tcl`` takes the slice's abstract to carry no antenna
-areas. It now gives every pin its gate or diffusion area and partial metal
-areas. We deleted the diodes from the top's final DEF in a session of the
-router that read the slice's abstract, and its antenna check then found 57
-nets (59 pins) over the rule, 38 of them at the slices' inputs
-(``lpdu_data``, ``ring_in_data``, ``test_mode``, ``lpdu_flow``,
-``lpdu_valid``). The router's own repair, with a diode or a jump to an upper
-layer, would take those.
+areas. It now gives each of its 101 inputs a gate area and each of its 185
+outputs a diffusion area, with partial metal areas. We deleted the diodes
+from the top's final DEF in a session of the router that read the slice's
+abstract, and its antenna check then found 57 nets (59 pins) over the rule,
+all of them crossing a slice's edge: 25 into the slices' inputs
+(``lpdu_data``, ``lpdu_flow``, ``lpdu_valid``, ``ring_in_data``,
+``test_mode``) and 32 from their outputs to the top's gates. The router's own
+repair, with a diode or a jump to an upper layer, would take those, about 59
+cells instead of 1,108.
 
 Not run
 -------
