@@ -1,73 +1,233 @@
 Cleavers-ARQ integration notes
 ==============================
 
-Cleavers-ARQ is handed to chip integration as one hard block, ``arq_top``,
-which contains four placed copies of the hardened slice ``arq_slice``. The
-ports and registers are specified in the interface specification (Cleavers-ARQ
-interface), and the floorplan, clocking and budgets in the plan. Sizes quoted
-here are the plan's derived figures until the first layout replaces them.
+Cleavers-ARQ is the selective-ARQ receive engine of the G.hn modem. It takes
+LPDUs from the FEC decoder, sends in-order LLC frames to the host bridge and
+selective ACKs to the transmit MAC, and is configured over a register ring.
+We hand it to the chip as one hard block, ``arq_top``, built in IHP SG13G2.
+The block holds the spine logic and four placed copies of the hardened slice
+``arq_slice``, with 20 SRAM macros in all. The core clock runs at 115 MHz and
+the ring clock at 25 MHz.
 
-Views
------
+What the ports and registers do is specified in the interface specification
+(Cleavers-ARQ interface). The floorplan, clocking and budgets are derived in
+the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
+block and what the block needs from the chip.
 
-The Makefile builds every view of both levels from the repository. The chip
-needs only the top's. The slice's are handed over for flat timing.
+Unless a table says otherwise, figures come from the whole sign-off of each
+level on the layouts of commit c295ca1 (runs table rows 11 and 12, record
+runs/13). Commit c295ca1 builds the slice of commit a24fce0 unchanged. Both
+levels give SIGNOFF PASS there. The design is not signed off as a whole yet.
+The project's rule report still counts 7 pieces of clock net on Metal2 and
+Metal3 in the slice and 10 at the top, and no ``make signoff`` from a clean
+checkout has run on this state.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from the repository into
+build/handoff. ``LEVEL`` is ``arq_top`` or ``arq_slice`` and ``CORNER`` is
+``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C).
+The chip needs only the top's views. The slice's are handed over for flat
+timing and for checks inside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - Contents and use
    * - GDS
-     - the routed layout, slices merged into the top
+     - ``LEVEL.gds``
+     - The routed layout. The top's has the slices' own layout merged in, so
+       it is complete for the chip's DRC and LVS.
    * - LEF
-     - abstract with outline, pins, supply pins, and obstructions that close
-       Metal1 to Metal5 over the whole outline; TopMetal1 is left open, where
-       the supply stripes stand as pins
+     - ``LEVEL.lef``
+     - Abstract for placement and routing: outline, signal pins, supply pins
+       and obstructions. The top's is the block for the chip.
    * - Liberty
-     - one file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C), each written with only its corner loaded, from
-       the final layout with the clock tree propagated, so that its arcs and
-       clock tree paths carry the insertion delay
-   * - netlist
-     - the routed Verilog, with scan stitched
+     - ``LEVEL_CORNER.lib``
+     - Timing view at one corner, written in a session that loads only that
+       corner, from the final layout with the clock tree propagated. Its
+       arcs and clock tree paths carry the insertion delay.
+   * - Netlist
+     - ``LEVEL.v`` and a copy with supply connections
+     - The routed netlist with scan stitched. The plain one serves
+       simulation and timing, the one with ``VDD`` and ``VSS`` serves the
+       chip's LVS.
    * - SPEF
-     - one per corner: maximum RC with slow, minimum RC with fast, nominal
-       with typical
+     - ``LEVEL_CORNER.spef``
+     - Parasitics of the routed layout for each corner.
    * - SDC
-     - the ``func`` and ``shift`` modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Plain constraints of the functional and scan shift modes, with the
+       budgets below.
 
-Outline, pins and layers
-------------------------
+The target reads each file back once, so that a view that a tool cannot take
+fails the build:
 
-- ``arq_top`` is a rectangle of 3,679.20 x 2,237.76 um as built.
-- South edge, within the spine in the middle of the edge: ingress, clocks,
-  resets, ring and scan pins.
-- North edge, within the spine: egress and ACK pins.
-- Signal pins are on Metal4. Signals use Metal1 to Metal5 only.
-- Supply pins ``VDD`` and ``VSS`` are the TopMetal2 stripes that run east to
-  west over the whole die. The block's grid uses TopMetal1 and TopMetal2 at
-  the top and Metal5 and TopMetal1 inside the slices. The SRAMs' array supply
-  is joined to ``VDD``.
-- Static IR drop inside the block is at most 3 % per rail (1 % at the top and
-  2 % in the slices), counted from the TopMetal2 pins. The chip's own drop
-  comes on top.
+- both netlists in the equivalence checker
+- the Liberty views and the SDC in the open timer, with the netlist and the
+  SPEF of their corner
+- the LEF and the GDS in KLayout
 
-Metal5 reservation
-------------------
+Some properties of the views that the chip team will meet:
 
-One Metal5 track in four, spread evenly over the whole outline, slices
-included, holds no block metal of any net, supply and pins included. The
-chip may route on these tracks across the block.
+- The SPEF files come from one extraction with the kit's rules, which are
+  nominal. The slow file scales capacitance by 1.12 and the fast one by
+  0.88 through its ``*C_UNIT`` line, and resistance is the same in all three.
+- The layouts hold filler cells but no metal fill. Density fill is left to
+  the chip, whose fill then covers the block's outline too.
+- Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
+  rules on the top, each level with the level below as a black box (the
+  SRAMs are the kit's). Neither finds a violation. Density was not checked.
+
+Outline and pins
+----------------
+
+``arq_top`` is a rectangle of 3,678.24 x 2,237.76 um (read from its LEF and
+DEF, c295ca1). Its height is exactly 1,332 periods of 1.68 um and its width
+7,663 sites of 0.48 um. Inside, two columns of two slices stand about a
+vertical spine, with 20.16 um channels between the slices and to the die
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_slice0``
+     - R0
+     - 20.16, 20.16
+     - 1,645.92, 1,108.80
+   * - ``u_slice1``
+     - R0
+     - 20.16, 1,128.96
+     - 1,645.92, 2,217.60
+   * - spine rows
+     -
+     - 1,666.08, 20.79
+     - 2,012.16, 2,216.97
+   * - ``u_slice2``
+     - MY
+     - 2,032.32, 1,128.96
+     - 3,658.08, 2,217.60
+   * - ``u_slice3``
+     - MY
+     - 2,032.32, 20.16
+     - 3,658.08, 1,108.80
+
+Signal pins
+~~~~~~~~~~~
+
+Every signal pin is a 0.20 x 0.80 um shape on Metal4 at the die edge, within
+the spine. On each edge the groups follow from west to east in the order of
+the table, with one empty position between groups. Within a group the pins
+are in name order, with bus bits ascending (``ingress_tdata[0]`` is the
+westmost of its bus).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - x of pin centers (um)
+     - Pitch (um)
+   * - south
+     - ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``
+     - 4
+     - 1,676.16 to 1,683.36
+     - 2.40
+   * - south
+     - ``ingress_*``
+     - 69
+     - 1,688.16 to 1,851.36
+     - 2.40
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - 1,856.16 to 1,896.96
+     - 2.40
+   * - south
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
+     - 20
+     - 1,901.76 to 1,947.36
+     - 2.40
+   * - north
+     - ``egress_*``
+     - 82
+     - 1,676.16 to 1,831.68
+     - 1.92
+   * - north
+     - ``ack_*``
+     - 68
+     - 1,835.52 to 1,964.16
+     - 1.92
+
+The 111 south pins and 150 north pins are all the block's signal ports. No
+signal pin stands on the east or west edge.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are TopMetal2 stripes, 5.0 um wide, that run east to west
+across the whole die. Each net has 22 stripes at a pitch of 100.8 um, and the
+two nets alternate 50.4 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stripe centers (um)
+     - Width (um)
+   * - ``VSS``
+     - y = 45.36 + 100.8 k, k = 0 to 21 (45.36 to 2,162.16)
+     - 5.0
+   * - ``VDD``
+     - y = 95.76 + 100.8 k, k = 0 to 21 (95.76 to 2,212.56)
+     - 5.0
+
+Below them the block has TopMetal1 stripes along the spine and the slices'
+own TopMetal1 and Metal5 grids. The SRAMs' array supply is joined to ``VDD``
+inside the slices, so the block has one supply. No layer lies above
+TopMetal2, so the chip reaches these stripes at the east and west edges of
+the block. That matters for the IR drop (see `Power and IR drop`_).
+
+Metal5 tracks and keep-outs
+---------------------------
+
+One Metal5 track in four, spread evenly over the whole outline with the slices
+included, holds no metal of the block. The chip may route its own nets on
+these tracks across the block.
 
 - Metal5 tracks run east to west at a 0.42 um pitch from the block's origin.
-  The reserved ones lie at y = 1.68 k um (k = 0, 1, 2 and so on).
-- A wire on them takes the minimum Metal5 width (0.20 um).
-- Place the block so that its origin lies on the chip's own 1.68 um period,
-  and the reserved tracks continue across the block edges.
+  The reserved ones lie at y = 1.68 k um, k = 0 to 1,332, 1,333 tracks in
+  all.
+- Block metal of every net, supply and pins included, keeps 0.31 um from the
+  center of a reserved track (half the 0.20 um minimum wire and the 0.21 um
+  spacing). A chip wire on a reserved track must therefore be exactly the
+  minimum width and centered on it.
+- Every layer below Metal5 is closed over the outline, so a chip wire on a
+  reserved track crosses the block without a via.
+- The block's origin must lie on one of the chip's Metal5 tracks, so that
+  the reserved tracks fall on the chip's. Since the height is a whole number
+  of periods, they stay in place in R0, MX, MY or R180.
 
-Clocks, resets and port timing
-------------------------------
+The LEF shows this as obstructions. Metal1 to Metal4 are closed over the
+whole outline, Metal5 is closed except on the reserved tracks, and the upper
+layers carry the block's grid. The chip places nothing else inside the
+outline and meets the block only at its pins, its supply stripes and the
+reserved tracks.
+
+The rule report on the routed layouts of c295ca1 counts no block shape on a
+reserved track: 145,699 Metal5 shapes in the slice and 100,541 at the top
+(build/checks/rule_report.txt).
+
+Clocks and port timing
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -75,71 +235,419 @@ Clocks, resets and port timing
    * - Port
      - At the boundary
    * - ``clk``
-     - 115 MHz (8.695 ns) in functional use, 25 MHz in scan shift
+     - 115 MHz (8.695 ns) in functional use, 25 MHz (40 ns) in scan shift
    * - ``ring_clk``
-     - 25 MHz, asynchronous to ``clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``, in both modes
    * - ``rst_n``, ``ring_rst_n``
-     - active low, may be asserted asynchronously, synchronized inside
+     - active low, asserted asynchronously, released through two-flop
+       synchronizers inside the block
    * - ``test_mode``, ``scan_en``
      - held at 0 in functional use
 
-- The block holds ``ingress_tready``, ``egress_tvalid`` and ``ack_valid`` at
-  0 until the core side has left reset, and ``ring_out_frame`` at 0 until the
-  ring side has.
-- Each reset may be applied alone. A core reset loses the frames and payload
-  in progress, and the next ones carry start marks. A ring reset loses the
-  ring access in flight.
-- Port budgets, from the mean clock arrival at the block's registers: ingress
-  3.5 ns, egress 3.9 ns, ACK 4.3 ns, ring 16 ns and every other port 3.5 ns.
-  The chip delivers inputs and takes outputs within the rest of the period.
-  The block is timed with a ``sg13g2_buf_4`` driving each input and 20 fF on
-  each output.
+The block is timed with 0.26 ns of setup and 0.05 ns of hold uncertainty, a
+5% early and late derate on cells and wires, an ``sg13g2_buf_4`` driving each
+input, 20 fF on each output and a fanout limit of 8. The sign-off times both
+modes at all three corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the share of the period that the chip's side of the port may
+use, counted from the clock edge as it arrives at a reference register inside
+the block. At each level that is the register whose clock arrival is nearest
+the mean arrival of the level's own registers of that clock, at every corner.
+The slices and clock gates do not count in the mean. In the top's layout
+that runs/13 examines, the reference of ``clk`` is
+``u_ack_builder.entry_q[2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget, func (ns)
+   * - ``ingress_tdata``, ``ingress_tvalid``, ``ingress_tlast``,
+       ``ingress_tuser``
+     - in
+     - ``clk``
+     - 3.5
+   * - ``ingress_tready``
+     - out
+     - ``clk``
+     - 3.5
+   * - ``egress_tdata``, ``egress_tkeep``, ``egress_tvalid``,
+       ``egress_tlast``, ``egress_tdest``, ``egress_tuser``
+     - out
+     - ``clk``
+     - 3.9
+   * - ``egress_tready``
+     - in
+     - ``clk``
+     - 3.9
+   * - ``ack_data``, ``ack_valid``, ``ack_first``, ``ack_last``
+     - out
+     - ``clk``
+     - 4.3
+   * - ``ack_ready``
+     - in
+     - ``clk``
+     - 4.3
+   * - ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - 3.5
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - 3.5
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - 16.0
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - 16.0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - ``ring_clk``
+     - 3.5
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     -
+     - at most 8.695 ns of delay to the synchronizers, no hold check
+
+In scan shift every port has 16.0 ns of the 40 ns. Every minimum delay is 0.0
+ns, so the block fixes hold at its own pins. An input may change at the edge
+at the reference register, and an output does not change before that edge.
+
+The chip meets the budgets when its interface registers see the clock at the
+same time as the block's reference register, that is, the edge at the
+block's ``clk`` pin plus the mean latency in the next table. Timing the chip
+with the block's Liberty views gives the same result without that step,
+because their arcs carry the insertion delay.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latencies are counted from the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+     - Made by
+   * - ``clk``: mean at the top's port registers (709 pins), and range
+     - 2.789 (2.690 to 3.319)
+     - 1.817 (1.749 to 2.170)
+     - 1.285 (1.229 to 1.542)
+     - the views' sessions of c295ca1, build/arq_top/arq_top_CORNER.latency
+   * - ``clk``: mean at the top's own registers, the budgets' reference
+     - 3.044
+     - 1.943
+     - 1.342
+     - whole sign-off of c295ca1
+   * - ``clk``: skew of the top's port registers from that mean (717 pins)
+     - 0.351
+     - 0.236
+     - 0.177
+     - whole sign-off of c295ca1 (at most 0.5)
+   * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
+     - 0.296
+     - not run
+     - 0.133
+     - flat timing of c295ca1 (at most 0.30)
+   * - ``clk``: largest insertion delay, flat
+     - 4.778
+     - not run
+     - 2.073
+     - flat timing of c295ca1, at a slice register
+   * - ``ring_clk``: mean at the top's own registers
+     - 1.056
+     - 0.704
+     - 0.508
+     - whole sign-off of c295ca1
+   * - ``ring_clk``: skew of the top's ring port registers (19 pins)
+     - 0.167
+     - 0.109
+     - 0.076
+     - whole sign-off of c295ca1
+
+The slice's own views give 1.8189 ns (slow), 1.1927 ns (typical) and 0.8445
+ns (fast) from its ``clk`` pin to its 243 port registers
+(build/arq_slice/arq_slice_CORNER.latency). The top's tree meets them on
+average (runs/13).
+
+The first row is the flow's reading of the late arrival, and the second and
+third are the sign-off's, with its own extraction and the arrival taken
+midway between early and late. In these readings the top's port registers
+come about 0.25 ns (slow) before the mean of all its registers. The budgets
+count from that mean, and the skew check passes against it.
+
+The top's Liberty views give the chip's clock tree builder these clock tree
+paths from ``clk`` at zero input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum (ns)
+     - Maximum (ns)
+   * - slow
+     - 2.462
+     - 4.308
+   * - typical
+     - 1.612
+     - 2.195
+   * - fast
+     - 1.124
+     - 1.563
+
+The maximum is reached inside a slice, whose gated branches stretch its clock
+tree paths (runs/13). To keep the port budgets, the chip should balance its interface registers against the mean
+latency above, not against the maximum.
+
+Timing results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slice
+     - Top
+     - Flat
+   * - setup, func, slow
+     - +0.740
+     - +0.350 (``ack_ready`` to ``u_ack_builder.payload_flows[2]``)
+     - +0.217
+   * - hold, func, fast
+     - +0.108
+     - +0.103
+     - +0.059
+   * - worst output setup, func, slow
+     - +2.217
+     - +1.126 (``ack_data[43]``)
+     -
+   * - worst output hold, func, fast
+     - +0.181
+     - +0.242 (``egress_tkeep[7]``)
+     -
+   * - setup, shift, slow
+     - +20.444
+     - +17.707
+     - +17.638
+   * - hold, shift, fast
+     - +0.108
+     - +0.103
+     - +0.059
+   * - clock slew, typical (at most 0.150)
+     - 0.137
+     - 0.072
+     -
+
+Slice and top are the whole sign-off of c295ca1. The flat column is the
+project's flat timing of the top with the four slices' netlists and SPEF on
+the same layouts (build/checks/flat), which ran the slow and fast corners
+only.
+
+Power and IR drop
+-----------------
+
+All power figures here are estimates. The sign-off computes power at the
+typical corner only, from the typical Liberty of the cells and SRAMs, the
+typical SPEF and the activity of the testbench's workload run on the final
+netlist (``+test=workload``, zero-delay, so glitches are left out). At the top
+it adds each slice's figure from the slice's own run, because the slice's
+Liberty view carries no power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Of which
+   * - each slice
+     - 12.12
+     - clock 6.70, registers 4.78, logic 0.48, SRAMs 0.15, leakage 0.007
+   * - the top's own cells
+     - 33.19
+     - clock 17.55, registers 14.67, logic 0.97, leakage 0.007
+   * - four slices, as the top adds them
+     - 48.47
+     - 4 x 12.12
+   * - the whole block, for the chip
+     - 81.66
+     - 18,979 nJ over the 232.4 us run
+
+The run lasts 26,725 cycles at 8.696 ns. LPDUs come in at line rate, one in
+17 cycles, from 2.65 to 59.41 us only. After that the bench fills the slots
+with egress blocked, measures the egress drain and reads every counter over
+the ring with the core idle. The average therefore lies below the power at a
+sustained line rate, which we have not measured.
+
+The sign-off's SRAM share is lower than the SRAM Liberty's access energies
+give. The kit's typical Liberty of the slot SRAM gives 42.3 pJ for each write
+and 36.0 pJ for each read. In the workload run its enables are high in 3.47%
+of the cycles for writes and 3.04% to 3.47% for reads (the activity
+annotation of the slice's whole sign-off), which gives about 0.30 mW for each
+slot SRAM where the sign-off gives 0.020 mW. Over the four slot SRAMs and the
+pointer table we derive about 1.26 mW for each slice against the sign-off's
+0.15 mW, so the block may draw about 4.4 mW more than the table shows
+(estimate).
+
+At 1.20 V the block's 81.66 mW is an average current of 68 mA on each of
+``VDD`` and ``VSS`` (about 10 mA for each slice and 28 mA for the spine).
+Peak current was not analyzed.
+
+The limit of 3% static drop per rail is shared as 2% inside the slice,
+measured from its TopMetal1 pins, and 1% at the top, measured from its
+TopMetal2 pins. The two drops add at a slice cell. The chip's own drop to the
+block's pins comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - slice
+     - 2%
+     - 0.036% (0.428 mV)
+     - 0.040% (0.478 mV)
+   * - top
+     - 1%
+     - 0.040% (0.480 mV)
+     - 0.048% (0.571 mV)
+   * - both, added
+     - 3%
+     - 0.076%
+     - 0.087%
+
+The levels' figures are the sign-off's static analysis at the power above,
+as a share of 1.20 V.
+The sum is the project's target check on the same layouts
+(build/checks/targets). All rest on the estimated power.
+
+The sign-off holds every supply pin shape at the ideal voltage, and the top's
+pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
+only at the east and west edges, so the stripes' own resistance comes on
+top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
+LEF). A 5.0 um stripe has 0.0029 ohm/um. Each stripe carries 68 mA / 22 =
+3.1 mA, about 1.84 mA spread over the slices and 1.26 mA in the spine at the
+middle of the die. Fed from both ends, the drop at the middle is about 5.4
+mV, 0.45% of 1.20 V, on each rail (estimate). That is within the top's 1%
+share at the workload's average current, and grows in proportion to the
+current.
+
+Resets
+------
+
+Each domain has its own reset, and either may be applied alone in operation.
+Both assert at once and release through synchronizers, so ``clk`` or
+``ring_clk`` must run for the release to take effect. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core (``rst_n``)
+     - Ring (``ring_rst_n``)
+   * - assertion
+     - clears every window, slot, reassembly state, mirror, counter, pending
+       ACK, the configuration and the valid bit of each node's stored tag.
+       The ring keeps
+       running, and a request that finds the core in reset is answered with
+       status 1 and not executed.
+     - clears the ring side of every node except the request registers.
+       Traffic goes on. An access in flight is lost.
+   * - release
+     - the top leaves reset after the second ``clk`` edge once ``rst_n``
+       rises, the slices after the fourth
+     - the top leaves reset after the second ``ring_clk`` edge once
+       ``ring_rst_n`` rises, the slices after the fourth
+   * - ports
+     - ``ingress_tready`` rises on the fifth ``clk`` edge after ``rst_n``
+       rises. A beat offered in that first cycle is taken. ``egress_tvalid``
+       and ``ack_valid`` stay 0 until there is data.
+     - ``ring_out_frame`` stays 0 until every node has left reset. A request
+       may start in the first ``ring_clk`` cycle after ``ring_rst_n`` rises,
+       because the top delays ``ring_in`` by four cycles.
+   * - afterwards
+     - the next frame of each flow starts with ``egress_tuser[1]`` and the
+       next payload with ``ack_first``, payload numbers start at 0, and every
+       flow discards bytes up to its first frame start
+     - the ring master retries the lost access with the same tag
+
+At power-up the testbench asserts both resets together for ten ``clk`` cycles
+and releases ``rst_n`` first and ``ring_rst_n`` at the next ``ring_clk``
+edge. Each reset alone, in mid-traffic, is a test of its own
+(``+test=core_reset`` and ``+test=ring_reset``). With ``test_mode`` = 1 the
+synchronizers are bypassed and both resets act straight from the pins.
+
+Interfaces
+----------
 
 FEC decoder
------------
+~~~~~~~~~~~
 
-- LPDUs are 17 beats, at most one starting in any 17 cycles, with PHY frame
-  ends at least 64 cycles apart.
-- ``ingress_tready`` is never used to throttle. The block drops LPDUs that it
-  cannot hold and counts them.
-
-Ring master
------------
-
-The register ring is a daisy chain through the top (node 0) and the four
-slices (nodes 1 to 4). The master must:
-
-- keep one access in flight and wait for its response
-- keep one 8-bit tag counter for each node and advance it for every new
-  access to that node, so that consecutive new accesses to a node carry
-  different tags
-- keep those counters through ring resets (they belong to the master, not to
-  the ring)
-- retry an access after a time-out of its own, at least 64 ``ring_clk``
-  cycles, with the same tag, so that an access that ran before its response
-  was lost is answered from the node's stored response and not run again
-- match responses by tag and ignore any other
-- retry an access answered with status 1 (core in reset) or 3 (busy) later,
-  since it was not executed
+- An LPDU is 17 beats. At most one starts in any 17 cycles, and PHY frame ends
+  come at least 64 cycles apart.
+- ``ingress_tready`` is 1 whenever the block is out of reset. The block never
+  throttles. It drops and counts an LPDU that it cannot hold.
 
 Host bridge
------------
+~~~~~~~~~~~
 
-- Separate interleaved frames by ``egress_tdest`` and reassemble each flow's
-  frames in order.
-- On a beat with ``egress_tuser[1]`` (first beat of a frame), discard any
-  unfinished frame of that flow. This happens after a core reset.
-- Treat a last beat with ``egress_tuser[0]`` as the end of an aborted,
-  incomplete frame.
+- Beats of different flows interleave at segment boundaries. Separate them by
+  ``egress_tdest`` and reassemble each flow's frames in order.
+- ``egress_tuser[1]`` marks the first beat of every frame. On such a beat,
+  discard any unfinished frame of that flow. An unfinished frame is left
+  behind by a core reset, which clears the reassembly without closing the
+  frames in progress.
+- ``egress_tuser[0]`` on a last beat ends an aborted, incomplete frame (a
+  restart of the flow). That beat may carry no byte (``egress_tkeep`` 0).
 - ``egress_tready`` may be held low. The block then fills its slots and drops
-  LPDUs, and the transmitter resends them.
+  LPDUs, which the transmitter resends.
 
 Transmit MAC
-------------
+~~~~~~~~~~~~
 
-- A beat with ``ack_first`` is the header of a new payload. Discard any
-  payload still unfinished when it comes, which happens after a core reset.
-- ``ack_last`` ends a payload. ``ack_ready`` may be held low at any beat.
+- ``ack_first`` marks the header beat of every payload and ``ack_last`` its
+  final beat. On a header beat, discard any payload still unfinished. That
+  happens only after a core reset.
+- ``ack_ready`` may be held low at any beat. The header of a payload leaves
+  at most 11 cycles after the frame-end beat was accepted while
+  ``ack_ready`` is high (9 in the design, every bench run asserts it).
+
+Ring master
+~~~~~~~~~~~
+
+The register ring runs from ``ring_in`` through the top (node 0) and slices 0
+to 3 (nodes 1 to 4) to ``ring_out``. Packets are seven bytes with the frame
+strobe high and at least one idle byte between them. The master must:
+
+- keep one access in flight and wait for its response
+- keep an 8-bit tag counter for each node and advance it for every new access
+  to that node, so that consecutive new accesses to a node carry different
+  tags
+- keep those counters through ring resets, since a node answers a repeated
+  tag from its stored response without running the access again
+- retry an access after a time-out of its own of at least 64 ``ring_clk``
+  cycles, with the same tag
+- match responses by tag and ignore any other
+- retry later, with the same tag, an access answered with status 1 (core in
+  reset) or 3 (busy, a restart walk runs), since it was not executed
+- not retry status 2 (no such register or operation)
+
+A request that comes back on ``ring_out`` still a request had a hop count
+above 4 and addressed no node.
 
 Scan
 ----
@@ -164,12 +672,58 @@ Scan
      - 0
      - both 25 MHz
 
-- ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight core chains on ``clk``,
-  and ``scan_in[8]`` and ``scan_out[8]`` one ring chain on ``ring_clk``.
-- Each chain runs through the top, then slices 0 to 3, with a lockup latch
-  where it leaves a partition. Core chains hold about 1,800 flops each and
-  the ring chain about 750 (estimate).
-- With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n``
-  and ``ring_rst_n`` drive the resets directly. Clock gates are open while
-  ``scan_en`` = 1.
-- The SRAMs' built-in self-test ports are tied off and not brought out.
+There are nine chains, with no chain changing clock. Each runs from its
+``scan_in`` pin through the top's own flops, then slices 0, 1, 2 and 3, to
+its ``scan_out`` pin. A lockup latch (``sg13g2_dllrq_1``, open while the
+launching clock is low) stands at the top after its own segment and between
+slices, four on each chain and 36 in all. The latches add no shift cycle, and
+no chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Flops in each slice
+     - Length (shift cycles)
+   * - 0 to 6
+     - ``clk``
+     - 559
+     - 367
+     - 2,027
+   * - 7
+     - ``clk``
+     - 553
+     - 362
+     - 2,001
+   * - 8
+     - ``ring_clk``
+     - 94
+     - 68
+     - 366
+
+The counts come from the project's scan shift check, which shifted a pattern
+through every chain of both levels with no mismatch
+(build/checks/arq_top/scan). It ran on the stitched layouts that c295ca1
+finishes, before the final ECO changes of a24fce0 and c295ca1, which add
+clock buffers and delay cells and leave the chains as they are. One load
+takes 2,027 x 40 ns = 81.1 us.
+
+The test protocol:
+
+- Hold ``test_mode`` at 1 through shift and capture. ``rst_n`` and
+  ``ring_rst_n`` then drive the flops' resets straight from the pins, so hold
+  them at 1 unless a pattern tests the reset.
+- Run both clocks at 25 MHz. The scan shift check samples ``scan_out`` and
+  changes ``scan_in`` at each falling edge.
+- Change ``scan_en`` only while both clocks are stopped. The constraints
+  take it as static in each mode.
+- Every clock gate is open while ``scan_en`` = 1.
+- Capture has no constraint mode of its own. Paths within a clock are timed
+  at the functional period, and paths between ``clk`` and ``ring_clk`` have
+  a maximum delay and no hold check, so a capture should pulse one of the two
+  clocks at a time.
+
+We have not generated test patterns or measured fault coverage. The SRAM
+arrays are not on the chains, and their self-test ports are tied off.
