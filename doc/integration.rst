@@ -51,25 +51,33 @@ timing and for checks inside the block.
        corner, from the final layout with the clock tree propagated. Its
        arcs and clock tree paths carry the insertion delay.
    * - Netlist
-     - ``LEVEL.v`` and a copy with supply connections
-     - The routed netlist with scan stitched. The plain one serves
-       simulation and timing, the one with ``VDD`` and ``VSS`` serves the
-       chip's LVS.
+     - ``LEVEL.v``, ``LEVEL_supply.v``
+     - The routed netlist with scan stitched, without filler cells. The
+       first serves simulation and timing. The second joins every cell's
+       supply pins to ``VDD`` and ``VSS``, which become ports, for the chip's
+       LVS.
    * - SPEF
      - ``LEVEL_CORNER.spef``
      - Parasitics of the routed layout for each corner.
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Plain constraints of the functional and scan shift modes, with the
-       budgets below.
+       budgets below. The timer writes them from the project's constraints
+       on the routed level, with each budget's reference register named, so
+       they source no other file.
 
-The target reads each file back once, so that a view that a tool cannot take
-fails the build:
+The target reads each file back once, with the tool that its user reads it
+with, and fails on any fault. The reports go to build/handoff_checks.
 
-- both netlists in the equivalence checker
-- the Liberty views and the SDC in the open timer, with the netlist and the
-  SPEF of their corner
-- the LEF and the GDS in KLayout
+- The equivalence checker proves both netlists equal to the RTL.
+- The open timer links each netlist with the kit's libraries of one corner
+  (at the top, with the slice's view of that corner), reads that corner's
+  SPEF and each mode's SDC, and fails on a warning, a loaded net without
+  parasitics or an unconstrained endpoint. It then links the level's own
+  Liberty view as one instance.
+- KLayout reads each GDS and LEF and compares top cell, outline and pin
+  names, and checks that the top's abstract and GDS leave the reserved
+  Metal5 tracks open.
 
 Some properties of the views that the chip team will meet:
 
@@ -216,11 +224,15 @@ these tracks across the block.
   the reserved tracks fall on the chip's. Since the height is a whole number
   of periods, they stay in place in R0, MX, MY or R180.
 
-The LEF shows this as obstructions. Metal1 to Metal4 are closed over the
-whole outline, Metal5 is closed except on the reserved tracks, and the upper
-layers carry the block's grid. The chip places nothing else inside the
-outline and meets the block only at its pins, its supply stripes and the
-reserved tracks.
+The top's LEF shows this in its obstructions. Metal1 to Metal4, TopMetal1
+and TopMetal2 are closed over the whole outline. Metal5 is closed by one
+rectangle between each two reserved tracks, 0.31 um clear of each track's
+center. The rectangles carry the minimum Metal5 width as their design-rule
+width, so the chip's router keeps only the minimum spacing to them and does
+not lose the tracks. The chip places nothing else inside the outline and
+meets the block only at its pins, its supply stripes and the reserved
+tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
+itself.
 
 The rule report on the routed layouts of c295ca1 counts no block shape on a
 reserved track: 145,699 Metal5 shapes in the slice and 100,541 at the top
@@ -485,7 +497,7 @@ Liberty view carries no power.
      - 18,979 nJ over the 232.4 us run
 
 The run lasts 26,725 cycles at 8.696 ns. LPDUs come in at line rate, one in
-17 cycles, from 2.65 to 59.41 us only. After that the bench fills the slots
+17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
 with egress blocked, measures the egress drain and reads every counter over
 the ring with the core idle. The average therefore lies below the power at a
 sustained line rate, which we have not measured.
