@@ -124,26 +124,42 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # EQUIVALENCE
 # $(call equivalence_rule,LEVEL,NETLIST,NAME) proves NETLIST against the RTL in build/LEVEL/equivalence_NAME,
 # with the synthesis stages of LEVEL as hints, and leaves build/LEVEL/equivalence_NAME/passed on success.
+# A fourth argument lists options. With supplies, the netlist's supply ports and the cells' and SRAMs'
+# supply pins are read as the constants they carry, and a supply net that joins power and ground pins is
+# refused. The checker reads no supply pin of a black box, so those are taken off the netlist's box
+# instances once each is seen to join the net of its own name. With stitched, the black boxes' scan
+# inputs are tied to 0 in both designs: the top's stitched chains reach the slices through lockup
+# latches that the RTL lacks, and a slice ignores its scan inputs while scan_en is low, as its own
+# proof shows.
 # The checker takes no path through a link and no input in its own folder, so it runs in the real
-# folder with its inputs one folder below. Scan outputs are taken off both designs, and the test
-# inputs are held in functional use. The netlist has to agree whatever an x of the RTL holds, unless
-# the reference has such places (a read past an end, an undriven net, a full or parallel case): an x
-# may then take any value, as in sign-off's own comparison, and the log lists the places.
+# folder with its inputs one folder below. Scan outputs are taken off both designs (with the comma
+# before them where they end the netlist's port list), and the test inputs are held in functional use.
+# The netlist has to agree whatever an x of the RTL holds, unless the reference has such places (a read
+# past an end, an undriven net, a full or parallel case): an x may then take any value, as in sign-off's
+# own comparison, and the log lists the places.
 EQCHECK_BUDGET_S := 3600
 EQCHECK_X_KINDS := x z undriven full_case parallel_case
 EQCHECK_SETTINGS := SYNTH_LIBS TOOL_VERSIONS EQCHECK_BUDGET_S EQCHECK_X_KINDS
+EQCHECK_SUPPLY_PINS := {VDD: 1, VSS: 0, 'VDD!': 1, 'VSS!': 0, 'VDDARRAY!': 1}
+EQCHECK_BOX_SCAN_TIE := 9'b0
 
 define equivalence_rule
-$(BUILD)/$(1)/equivalence_$(3)/passed: $(call content_stamp,$(1).equivalence_$(3),$(sort $(2) $(BUILD)/$(1)/1_synth.v) $(RTL_SOURCES) $(RTL_INCLUDES) tools/eqcheck/$(1).yaml tools/flow.mk $(SYNTH_LIBS),$(EQCHECK_SETTINGS) SYNTH_BLACKBOXES_$(1))
+$(BUILD)/$(1)/equivalence_$(3)/passed: $(call content_stamp,$(1).equivalence_$(3),$(sort $(2) $(BUILD)/$(1)/1_synth.v) $(RTL_SOURCES) $(RTL_INCLUDES) tools/eqcheck/$(1).yaml tools/flow.mk $(SYNTH_LIBS) $(if $(filter supplies,$(4)),tools/eqcheck/box_supplies.awk),$(EQCHECK_SETTINGS) SYNTH_BLACKBOXES_$(1) $(if $(filter supplies,$(4)),EQCHECK_SUPPLY_PINS) $(if $(filter stitched,$(4)),EQCHECK_BOX_SCAN_TIE))
 	rm -rf $(BUILD)/$(1)/equivalence_$(3)
 	mkdir -p $(BUILD)/$(1)/equivalence_$(3)/in
 	$(RUN_SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	    $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
 	    -I rtl -o $(BUILD)/$(1)/equivalence_$(3)/in/reference.v \
 	    --findings $(BUILD)/$(1)/equivalence_$(3)/reference_findings.txt $(RTL_SOURCES)
-	sed -e '/^module $(1)\b/,/);/s/\bscan_out\b\s*,\?//' -e 's/^\(\s*\)output\(\s*\[8:0\]\s*scan_out\s*;\)/\1wire\2/' \
-	    $(2) >$(BUILD)/$(1)/equivalence_$(3)/in/netlist.v
+	sed -e '/^module $(1)\b/,/);/s/\bscan_out\b\s*,\?//' -e 's/^\(\s*\)output\(\s*\[8:0\]\s*scan_out\s*;\)/\1wire\2/' $(2) | \
+	    sed -z 's/\(module $(1)\b[^;]*\),\(\s*);\)/\1\2/' \
+	    $(if $(and $(filter supplies,$(4)),$(SYNTH_BLACKBOXES_$(1))),| awk -v boxes="$(SYNTH_BLACKBOXES_$(1))" -f tools/eqcheck/box_supplies.awk) \
+	    >$(BUILD)/$(1)/equivalence_$(3)/in/netlist.v
 	! grep -q 'output.*\bscan_out\b' $(BUILD)/$(1)/equivalence_$(3)/in/netlist.v
+	$(if $(filter stitched,$(4)),sed -z -i "s/\.scan_in(\({[^}]*}\|[^()]*\))/.scan_in($(EQCHECK_BOX_SCAN_TIE))/g" \
+	    $(BUILD)/$(1)/equivalence_$(3)/in/reference.v $(BUILD)/$(1)/equivalence_$(3)/in/netlist.v)
+	$(if $(filter stitched,$(4)),tied=$$$$(grep -c "\.scan_in($(EQCHECK_BOX_SCAN_TIE))" $(BUILD)/$(1)/equivalence_$(3)/in/netlist.v); \
+	    test $$$$tied -gt 0 -a $$$$tied -eq $$$$(grep -c "\.scan_in($(EQCHECK_BOX_SCAN_TIE))" $(BUILD)/$(1)/equivalence_$(3)/in/reference.v))
 	cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/equivalence_$(3)/in/stages
 	cp $(SYNTH_LIBS) $(BUILD)/$(1)/equivalence_$(3)/in/
 	grep -E '^($(subst $(space),|,$(strip $(EQCHECK_X_KINDS)))) ' $(BUILD)/$(1)/equivalence_$(3)/reference_findings.txt \
@@ -151,10 +167,17 @@ $(BUILD)/$(1)/equivalence_$(3)/passed: $(call content_stamp,$(1).equivalence_$(3
 	sed -e 's/@BUDGET@/$(EQCHECK_BUDGET_S)/' -e 's/@THREADS@/$(THREADS)/' \
 	    -e "s/@GOLDEN_X@/$$$$(test -s $(BUILD)/$(1)/equivalence_$(3)/reference_x.txt && echo dont_care || echo free)/" \
 	    tools/eqcheck/$(1).yaml >$(BUILD)/$(1)/equivalence_$(3)/job.yaml
+	$(if $(filter supplies,$(4)),echo "supply_pins: $(EQCHECK_SUPPLY_PINS)" >>$(BUILD)/$(1)/equivalence_$(3)/job.yaml)
 	cat $(BUILD)/$(1)/equivalence_$(3)/reference_x.txt
 	cd $$$$(realpath $(BUILD)/$(1)/equivalence_$(3)) && $(RUN_EQCHECK) job.yaml
 	touch $$@
 endef
+
+# $(call equivalence_failed,LEVEL,NAME) is the shell test that the run in build/LEVEL/equivalence_NAME found
+# a difference (exit 1) or refused the netlist (exit 3), rather than ending without an answer or not
+# running, so that a self-test on a bad netlist passes only on the checker's own verdict.
+equivalence_failed = grep -o '"verdict":"[A-Z -]*","exit_code":[0-9]*' $(BUILD)/$(1)/equivalence_$(2)/report.json && \
+    grep -q '"exit_code":[13],' $(BUILD)/$(1)/equivalence_$(2)/report.json
 
 # OPENROAD FOR LAYOUT STAGES AND REPORTS
 # $(RUN_OPENROAD) -log LOG SCRIPT runs a layout stage in OpenROAD, which reads and writes DEF, and
