@@ -92,10 +92,14 @@ $(BUILD)/%/views.sdc: $(call content_stamp,views_sdc,,VIEWS_SDC_LINES)
 	$(file >$@,$(VIEWS_SDC_LINES))
 VIEWS_SDC_LINES = set constraint_mode func$(newline)set sdc_for_views 1$(newline)source constraints/$*.sdc$(newline)
 
+# The top's abstract, which goes to the chip, leaves the reserved Metal5 tracks open (ABSTRACT_OPEN_TRACKS).
+ABSTRACT_OPEN_TRACKS_arq_slice := 0
+ABSTRACT_OPEN_TRACKS_arq_top := 1
+
 define view_rule
-$(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_$(2).latency $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES)
+$(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_$(2).latency $(if $(filter slow,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(call content_stamp,$(1).view_$(2),flow/views.tcl flow/metal5_rule.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/$(FINAL_$(1))_$(2).spef $(BUILD)/$(1)/views.sdc $(SDC_FILES_$(1)) $(BLOCK_LIBS_$(3)_$(1)),RUN_PNR $(3)_LIB_FILES ABSTRACT_OPEN_TRACKS_$(1))
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) FINAL_STAGE=$(FINAL_$(1)) CORNER=$(2) VIEW_LIB_FILES="$($(3)_LIB_FILES) $(BLOCK_LIBS_$(3)_$(1))" \
-	$(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
+	ABSTRACT_OPEN_TRACKS=$(ABSTRACT_OPEN_TRACKS_$(1)) $(RUN_PNR) -log $(BUILD)/$(1)/views_$(2).log flow/views.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),slow,SLOW)))
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),typ,TYP)))

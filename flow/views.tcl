@@ -19,6 +19,40 @@ if {$::env(CORNER) eq "slow"} {
             error "expected one TopMetal1 obstruction in $lef_file, found $count"
         }
     }
+
+    # The top's abstract goes to the chip, whose routing takes the reserved Metal5 tracks across the block,
+    # so its Metal5 obstruction becomes one rectangle between each two tracks, clear of each track by the
+    # rule's keep-out. The slice's abstract keeps Metal5 closed, since the top reserves the tracks itself.
+    if {[info exists ::env(ABSTRACT_OPEN_TRACKS)] && $::env(ABSTRACT_OPEN_TRACKS)} {
+        source flow/metal5_rule.tcl
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set metal5 [[$block getTech] findLayer Metal5]
+        set keep_out [expr {[$metal5 getWidth] / 2 + [$metal5 getSpacing]}]
+        set period [to_dbu $reserved_period]
+
+        # The rectangles are wide metal to the chip's router, which would then keep 0.24 um from a wire
+        # along them and lose the tracks. The block's own metal at the keep-out edge is minimum-width
+        # wire or landings shorter than 1 um, which need only the minimum spacing, so the rectangles
+        # carry the minimum width as their design-rule width.
+        set rectangles [format "    LAYER Metal5 DESIGNRULEWIDTH %.3f ;\n" [to_microns [$metal5 getWidth]]]
+        set bands 0
+        for {set track [expr {([$die yMin] / $period) * $period}]} {$track < [$die yMax]} {incr track $period} {
+            set low [expr {max([$die yMin], $track + $keep_out)}]
+            set high [expr {min([$die yMax], $track + $period - $keep_out)}]
+            if {$high > $low} {
+                append rectangles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [to_microns [$die xMin]] [to_microns $low] \
+                    [to_microns [$die xMax]] [to_microns $high]]
+                incr bands
+            }
+        }
+        set count [regsub {\n *LAYER Metal5 ;\n *RECT [^;]*;\n} $text "\n$rectangles" text]
+        if {$count != 1} {
+            error "expected one Metal5 obstruction in $lef_file, found $count"
+        }
+        puts "Metal5 obstruction: $bands rectangles between reserved tracks, [format %.2f [to_microns $keep_out]] um clear of each"
+    }
+
     set channel [open $lef_file w]
     puts -nonewline $channel $text
     close $channel
