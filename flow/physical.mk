@@ -238,17 +238,126 @@ cell-classes-selftest: flow/cell_classes.tcl $(CLASSES_CASE).def $(CLASSES_CASE)
 .PHONY: cell-classes cell-classes-selftest
 
 # HAND-OFF
-# Each level's GDS, abstract, timing views, final netlist, parasitics and constraints.
+# Each level's GDS, abstract, timing views, netlists without and with supplies, parasitics and plain
+# constraints of each mode go to build/handoff. Each is read back once by the tool that its user reads it
+# with, into build/handoff_checks: the layouts in KLayout, the netlists by the equivalence checker against
+# the RTL, and the timing views, parasitics and constraints in the open timer, where the top's netlist
+# links the slice's views. A view that cannot be read back fails the target.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_BLOCKS_arq_slice :=
+HANDOFF_BLOCKS_arq_top := arq_slice
+RUN_STA = sta -threads $(THREADS) -no_init -no_splash -exit
+corner_key = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+
+# COPIES
+# The GDS and abstract that sign-off judged, the timing views, and the final stage's netlist and parasitics.
 HANDOFF_SOURCES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds $(BUILD)/$(level)/$(level).lef \
-    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_$(corner).lib) \
-    $(foreach corner,slow typ fast,$(BUILD)/$(level)/$(FINAL_$(level))_$(corner).spef) $(BUILD)/$(level)/$(FINAL_$(level)).v \
-    constraints/$(level).sdc constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(FINAL_$(level))_$(corner).spef) $(BUILD)/$(level)/$(FINAL_$(level)).v)
 handoff_name = $(notdir $(if $(FINAL_$(word 2,$(subst /, ,$(1)))),$(subst $(FINAL_$(word 2,$(subst /, ,$(1)))),$(word 2,$(subst /, ,$(1))),$(1)),$(1)))
-HANDOFF_FILES := $(foreach path,$(HANDOFF_SOURCES),$(HANDOFF)/$(call handoff_name,$(path)))
 define handoff_rule
 $(HANDOFF)/$(call handoff_name,$(1)): $(1)
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
 endef
 $(foreach path,$(HANDOFF_SOURCES),$(eval $(call handoff_rule,$(path))))
+
+# NETLIST WITH SUPPLIES
+define handoff_supply_rule
+$(HANDOFF)/$(1)_supply.v: $(call content_stamp,$(1).handoff_supply,flow/handoff_netlist.tcl $(BUILD)/$(1)/$(FINAL_$(1)).odb,RUN_PNR)
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECKS)
+	HANDOFF_ODB=$(BUILD)/$(1)/$(FINAL_$(1)).odb HANDOFF_NETLIST=$$@ $(RUN_PNR) -log $(HANDOFF_CHECKS)/$(1)_supply.log \
+	    flow/handoff_netlist.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_supply_rule,$(level))))
+
+# PLAIN CONSTRAINTS
+# The timer reads the routed level with every corner loaded, then the mode's constraints as sign-off
+# does, and writes them back with the port budgets' reference pins resolved and no file sourced.
+HANDOFF_SDC_SETTINGS := RUN_TIMER TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1)_$(2).sdc: $(call content_stamp,$(1).handoff_sdc_$(2),flow/handoff_sdc.tcl flow/read_layout.tcl $(BUILD)/$(1)/$(FINAL_$(1)).def $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(FINAL_$(1))_$(corner).spef) $(SDC_FILES_$(1)) $(SIGNOFF_SDC_DIR)/sdc.tcl $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_SLOW_$(1)) $(BLOCK_LIBS_TYP_$(1)) $(BLOCK_LIBS_FAST_$(1)),$(HANDOFF_SDC_SETTINGS))
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECKS)
+	LEVEL=$(1) MODE=$(2) HANDOFF_DEF=$(BUILD)/$(1)/$(FINAL_$(1)).def HANDOFF_STEM=$(BUILD)/$(1)/$(FINAL_$(1)) HANDOFF_SDC=$$@ \
+	BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS_SLOW="$(BLOCK_LIBS_SLOW_$(1))" BLOCK_LIBS_TYP="$(BLOCK_LIBS_TYP_$(1))" \
+	BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST_$(1))" $(RUN_TIMER) flow/handoff_sdc.tcl >$(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log 2>&1 || \
+	    { grep -v '^\[INFO' $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log | tail; exit 1; }
+	tail -1 $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+HANDOFF_VIEWS := $(foreach path,$(HANDOFF_SOURCES),$(HANDOFF)/$(call handoff_name,$(path))) \
+    $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_supply.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+
+# READBACK OF THE LAYOUTS
+# KLayout reads each GDS and abstract: top cell, outline against the abstract's size, every pin's name on
+# its shapes and, in the top's abstract and GDS, the reserved Metal5 tracks left open.
+# $(call layout_readback,REPORT,LEVEL,GDS,LEF,OPTIONS) writes REPORT and fails on any fault.
+layout_readback = mkdir -p $(dir $(1)) && $(PYTHON_EXE) flow/handoff_layout_check.py --level $(2) --gds $(3) --lef $(4) \
+    --report $(1) $(5) >$(basename $(1)).log 2>&1 || { cat $(basename $(1)).log; exit 1; }; cat $(1)
+
+define handoff_layout_rule
+$(HANDOFF_CHECKS)/$(1)_layout.txt: $(call content_stamp,$(1).handoff_layout,flow/handoff_layout_check.py flow/metal5_rule.tcl $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef,PYTHON_EXE TECH_LEF ABSTRACT_OPEN_TRACKS_$(1))
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	$(call layout_readback,$(HANDOFF_CHECKS)/$(1)_layout.txt,$(1),$(HANDOFF)/$(1).gds,$(HANDOFF)/$(1).lef,$(if $(filter 1,$(ABSTRACT_OPEN_TRACKS_$(1))),--reserved-tracks))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_layout_rule,$(level))))
+
+# READBACK OF THE TIMING VIEWS, PARASITICS AND CONSTRAINTS
+# The timer links each level's netlist with the kit's libraries of one corner and, at the top, the slice's
+# view of that corner, reads the corner's parasitics and the mode's plain constraints, and fails on any
+# warning or error, a Liberty view that no instance links to, a loaded net without parasitics, or an
+# unconstrained endpoint. Each level's own view is then linked as one instance with the netlist's ports.
+# $(call timing_readback,REPORT,LEVEL,CORNER,MODE,LIBS,BLOCK_LIBS,NETLIST,SPEF,SDC) and
+# $(call model_readback,REPORT,LEVEL,LIB,NETLIST,SDC) write REPORT and fail on any fault.
+timing_readback = mkdir -p $(dir $(1)) && HANDOFF_LEVEL=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_LIBS="$(5)" \
+    HANDOFF_BLOCK_LIBS="$(6)" HANDOFF_NETLIST=$(7) HANDOFF_SPEF=$(8) HANDOFF_SDC=$(9) HANDOFF_REPORT=$(1) \
+    $(RUN_STA) flow/handoff_timing_check.tcl >$(basename $(1)).log 2>&1 || { grep '^FAULT\|^Error' $(basename $(1)).log; exit 1; }; \
+    cat $(1); ! grep '^\(Warning\|Error\)' $(basename $(1)).log
+model_readback = mkdir -p $(dir $(1)) && HANDOFF_LEVEL=$(2) HANDOFF_MODEL_LIB=$(3) HANDOFF_NETLIST=$(4) HANDOFF_SDC=$(5) \
+    HANDOFF_WRAPPER=$(basename $(1)).v HANDOFF_REPORT=$(1) $(RUN_STA) flow/handoff_model_check.tcl >$(basename $(1)).log 2>&1 || \
+    { grep '^FAULT\|^Error' $(basename $(1)).log; exit 1; }; cat $(1); ! grep '^\(Warning\|Error\)' $(basename $(1)).log
+
+define handoff_timing_rule
+$(HANDOFF_CHECKS)/$(1)_$(3)_$(2)_timing.txt: $(call content_stamp,$(1).handoff_timing_$(3)_$(2),flow/handoff_timing_check.tcl $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1)_$(3).sdc $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)_$(2).lib),RUN_STA $(4)_LIB_FILES)
+	$(call timing_readback,$(HANDOFF_CHECKS)/$(1)_$(3)_$(2)_timing.txt,$(1),$(2),$(3),$($(4)_LIB_FILES),$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)_$(2).lib),$(HANDOFF)/$(1).v,$(HANDOFF)/$(1)_$(2).spef,$(HANDOFF)/$(1)_$(3).sdc)
+endef
+
+define handoff_model_rule
+$(HANDOFF_CHECKS)/$(1)_$(2)_model.txt: $(call content_stamp,$(1).handoff_model_$(2),flow/handoff_model_check.tcl $(HANDOFF)/$(1)_$(2).lib $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_func.sdc,RUN_STA)
+	$(call model_readback,$(HANDOFF_CHECKS)/$(1)_$(2)_model.txt,$(1),$(HANDOFF)/$(1)_$(2).lib,$(HANDOFF)/$(1).v,$(HANDOFF)/$(1)_func.sdc)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_timing_rule,$(level),$(corner),$(mode),$(call corner_key,$(corner)))))))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(level),$(corner)))))
+
+# READBACK OF THE NETLISTS
+# The top's scan chains run through the slices, so its proofs take the slices' scan inputs as stitched.
+HANDOFF_PROOF_OPTIONS_arq_slice :=
+HANDOFF_PROOF_OPTIONS_arq_top := stitched
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(HANDOFF)/$(level).v,handoff,$(HANDOFF_PROOF_OPTIONS_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level),$(HANDOFF)/$(level)_supply.v,handoff_supply,supplies $(HANDOFF_PROOF_OPTIONS_$(level)))))
+
+HANDOFF_READBACKS := $(foreach level,$(LEVELS),$(HANDOFF_CHECKS)/$(level)_layout.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_$(mode)_$(corner)_timing.txt) \
+    $(HANDOFF_CHECKS)/$(level)_$(corner)_model.txt) \
+    $(BUILD)/$(level)/equivalence_handoff/passed $(BUILD)/$(level)/equivalence_handoff_supply/passed)
+
+# SUMMARY
+$(HANDOFF_CHECKS)/readback.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS)
+	for report in $(filter %.txt,$(HANDOFF_READBACKS)); do echo "$$report: $$(tail -1 $$report)"; done >$@.new
+	for proof in $(filter %/passed,$(HANDOFF_READBACKS)); do echo "$$proof: proved equal to the RTL"; done >>$@.new
+	! grep -v 'READBACK PASS\|proved equal' $@.new
+	mv $@.new $@
+
+# The summary is printed at the end of every call, whether or not anything was redone.
+handoff-summary: $(HANDOFF_CHECKS)/readback.txt
+	@cat $<
+.PHONY: handoff-summary
+
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) $(HANDOFF_CHECKS)/readback.txt handoff-summary
