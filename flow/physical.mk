@@ -361,3 +361,48 @@ handoff-summary: $(HANDOFF_CHECKS)/readback.txt
 .PHONY: handoff-summary
 
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_READBACKS) $(HANDOFF_CHECKS)/readback.txt handoff-summary
+
+# READBACK SELF-TEST
+# Each readback is seen to fail on the cases: a layout whose GDS has a second top cell, a taller outline
+# than its abstract, an unnamed pin and Metal5 on a reserved track, and whose abstract covers two tracks
+# and leaves Metal5 open between two others; a netlist that links a block view lacking one of its pins,
+# with a loaded net missing from its parasitics, constraints that name no register and source a file,
+# and that view against the block's ports; and the slice's hand-off netlists with one NAND gate turned
+# into a NOR and one cell's power pin on VSS.
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_SELFTEST := $(HANDOFF_CHECKS)/selftest
+
+$(HANDOFF_SELFTEST)/arq_slice_fault.v: $(HANDOFF)/arq_slice.v $(HANDOFF_CASES)/netlist_fault.sed
+	mkdir -p $(@D)
+	sed -f $(HANDOFF_CASES)/netlist_fault.sed $< >$@
+	! cmp -s $< $@
+$(HANDOFF_SELFTEST)/arq_slice_supply_fault.v: $(HANDOFF)/arq_slice_supply.v $(HANDOFF_CASES)/supply_fault.sed
+	mkdir -p $(@D)
+	sed -f $(HANDOFF_CASES)/supply_fault.sed $< >$@
+	! cmp -s $< $@
+$(eval $(call equivalence_rule,arq_slice,$(HANDOFF_SELFTEST)/arq_slice_fault.v,handoff_fault))
+$(eval $(call equivalence_rule,arq_slice,$(HANDOFF_SELFTEST)/arq_slice_supply_fault.v,handoff_supply_fault,supplies))
+
+handoff-selftest: flow/handoff_layout_check.py flow/handoff_timing_check.tcl flow/handoff_model_check.tcl $(wildcard $(HANDOFF_CASES)/*) \
+    $(HANDOFF_SELFTEST)/arq_slice_fault.v $(HANDOFF_SELFTEST)/arq_slice_supply_fault.v
+	! ( $(call layout_readback,$(HANDOFF_SELFTEST)/layout.txt,handoff_case,$(HANDOFF_CASES)/handoff_case.gds.txt,$(HANDOFF_CASES)/handoff_case.lef,--reserved-tracks) )
+	grep -q '^FAULT GDS top cells are' $(HANDOFF_SELFTEST)/layout.txt
+	grep -q '^FAULT GDS outline .* differs from the LEF' $(HANDOFF_SELFTEST)/layout.txt
+	grep -q '^FAULT pin data of the LEF' $(HANDOFF_SELFTEST)/layout.txt
+	test $$(grep -c '^FAULT LEF Metal5 shape over a reserved track' $(HANDOFF_SELFTEST)/layout.txt) -eq 2
+	grep -q '^FAULT LEF leaves Metal5 open off the reserved tracks' $(HANDOFF_SELFTEST)/layout.txt
+	grep -q '^FAULT GDS Metal5 over a reserved track' $(HANDOFF_SELFTEST)/layout.txt
+	! ( $(call timing_readback,$(HANDOFF_SELFTEST)/timing.txt,handoff_case,slow,func,$(SLOW_LIB_FILES),$(HANDOFF_CASES)/handoff_block_slow.lib,$(HANDOFF_CASES)/handoff_case.v,$(HANDOFF_CASES)/handoff_case.spef,$(HANDOFF_CASES)/handoff_case.sdc) )
+	grep -q '^FAULT link: Warning.* port spare not found' $(HANDOFF_SELFTEST)/timing.txt
+	grep -q '^FAULT parasitics: 1 drivers with loads unannotated' $(HANDOFF_SELFTEST)/timing.txt
+	grep -q '^FAULT constraints line 4 sources a file' $(HANDOFF_SELFTEST)/timing.txt
+	grep -q "^FAULT constraints: Warning.* pin 'missing_register/CLK' not found" $(HANDOFF_SELFTEST)/timing.txt
+	! ( $(call model_readback,$(HANDOFF_SELFTEST)/model.txt,handoff_block,$(HANDOFF_CASES)/handoff_block_slow.lib,$(HANDOFF_CASES)/handoff_block.v,$(HANDOFF_CASES)/handoff_case.sdc) )
+	grep -q '^FAULT port spare of the netlist is missing from the view' $(HANDOFF_SELFTEST)/model.txt
+	! $(MAKE) --no-print-directory $(BUILD)/arq_slice/equivalence_handoff_fault/passed >$(HANDOFF_SELFTEST)/equivalence.log 2>&1
+	$(call equivalence_failed,arq_slice,handoff_fault)
+	! $(MAKE) --no-print-directory $(BUILD)/arq_slice/equivalence_handoff_supply_fault/passed >$(HANDOFF_SELFTEST)/equivalence_supply.log 2>&1
+	$(call equivalence_failed,arq_slice,handoff_supply_fault)
+	@echo "handoff-selftest: every readback failed on its case"
+
+.PHONY: handoff-selftest

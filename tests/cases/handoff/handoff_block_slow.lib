@@ -1,0 +1,55 @@
+library (handoff_block_slow) {
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1uA";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1,pF);
+  leakage_power_unit : 1pW;
+  nom_process : 1.0;
+  nom_temperature : 125.0;
+  nom_voltage : 1.08;
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 20;
+  slew_lower_threshold_pct_fall : 20;
+  slew_upper_threshold_pct_rise : 80;
+  slew_upper_threshold_pct_fall : 80;
+  cell (handoff_block) {
+    area : 100.0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 0.005;
+    }
+    pin (data_in) {
+      direction : input;
+      capacitance : 0.003;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("0.2"); }
+        fall_constraint (scalar) { values ("0.2"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("0.05"); }
+        fall_constraint (scalar) { values ("0.05"); }
+      }
+    }
+    pin (data_out) {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("0.4"); }
+        cell_fall (scalar) { values ("0.4"); }
+        rise_transition (scalar) { values ("0.1"); }
+        fall_transition (scalar) { values ("0.1"); }
+      }
+    }
+  }
+}

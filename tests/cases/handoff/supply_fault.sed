@@ -1,0 +1,1 @@
+0,/\.VDD(VDD)/s//.VDD(VSS)/
