@@ -118,8 +118,14 @@ or layout run that covers it.
      - serious
      - The request registers are kept out of the ring reset and are reloaded
        only while the synchronized acknowledge is low.
-     - ``+test=ring_reset``
-     - passes (bench, e272b02); the bench resets the ring after execution but does not force the cycle in which the core samples the request
+     - ``+test=ring_reset``, with a counter clear of node 0 cut by
+       ``ring_rst_n`` in the cycle in which the core side takes it, in the
+       cycle before, in the two after and before the first ``clk`` edge, each
+       at five ``clk`` phases, and the count showing one clear after the retry
+     - passes (bench and gate simulation of both netlists, 8b8050a): 20 of 25
+       clears ran before the reset and 5 on the retry, none twice, as
+       recorded in Ring reset as node 0 takes a request; a reload by a new
+       request while the core side reads is not exercised
    * - A short restart ends while an LPDU of the flow is still being
        received. Its verdict comes after the new window is loaded, and it is
        committed into that window.
