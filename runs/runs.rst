@@ -155,3 +155,5 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
+The ring reset in node 0's take cycle is recorded in
+`ring reset at the take <15-ring-reset-at-take.rst>`_; it ran the testbench only.
