@@ -37,18 +37,14 @@ foreach inst [concat $pointer_tables $slot_srams] {
 }
 
 # SRAM SIZES AND CHANNELS
-# 20 um of channel for the pointer table, 58 um for pair 0 and 47 um for pair 1, which with the well gaps
-# makes a column of 285 rows (53.9% at the floorplan, 55.5% once placed). Pair 0's channel is the wider
-# because the two pairs' write data registers share their inputs and the placer puts pair 1's among
-# pair 0's, whose outputs then cross both channels. With 52 um for pair 0 and gaps of 0.31 um the column
-# took 283 rows and routed clean, but the well gaps then left pair 0 at 52.4 um, where global route
-# overflowed; at 55.8 um (284 rows) the reroutes after the hold ECO stalled at the channel's mouth. With
-# 50.7 um for each pair, or 20 um for the pointer table and 45 um for the pairs, global or detailed
-# routing failed in the channels.
+# 20 um of channel for the pointer table, 47 um for pair 1, and pair 0 takes what the column leaves, at
+# least 58 um. Each pair's write registers are kept in its own channel (see WRITE REGISTERS), since they
+# share their inputs and the placer otherwise put pair 1's among pair 0's, whose outputs then crossed
+# both channels. SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1),
+# which their outlines reach; each SRAM's supply stripes are offset to its own position (grid_slice.tcl),
+# so no SRAM needs to start on a reservation period.
 set pointer_channel 20.0
 set pair_channels {58.0 47.0}
-# SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1), which their
-# outlines reach.
 set well_gap 1.8
 set pointer_width [to_microns [[$pointer_table getMaster] getWidth]]
 set pointer_height [to_microns [[$pointer_table getMaster] getHeight]]
@@ -74,16 +70,15 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# 1.5:1 at 56% of (cells + macros), rounded to whole rows and sites. The SRAM column (the macros, their
-# channels and up to a reservation period at each of three SRAM starts) sets the least height; where it
-# binds, the utilization falls below 56%.
+# 1.5:1 at 56% of (cells + macros), rounded to whole rows and sites. The SRAM column (the macros and
+# their channels) sets the least height; where it binds, the utilization falls below 56%.
 set utilization 0.56
 set aspect 1.5
 set site_width 0.48
 set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set column_height [expr {$pointer_channel + $pointer_height + 4 * $slot_height + [lindex $pair_channels 0] + \
-    [lindex $pair_channels 1] + 2 * $well_gap + 3 * $reserved_period}]
+    [lindex $pair_channels 1] + 2 * $well_gap}]
 set area_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set column_rows [expr {int(ceil($column_height / $row_height))}]
 set rows [expr {max($area_rows, $column_rows)}]
@@ -110,20 +105,21 @@ puts [format "Utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($co
 # SRAM COLUMN
 # From the south: pointer-table channel, pointer table (pins down), slot SRAM 0 (pins up) back to back with
 # it, pair 0's channel, slot SRAMs 1 (pins down) and 2 (pins up) back to back, pair 1's channel, slot SRAM 3
-# (pins down) flush with the core's north edge. Pair 0's channel takes the height that is left. Every
-# SRAM starts on a reservation period, so that one stripe offset fits all of them in the grid.
+# (pins down) flush with the core's north edge. Pair 0's channel takes the height that is left.
 set core_top [expr {$core_y + $core_height}]
-set pointer_y [period_above [expr {$core_y + $pointer_channel}]]
-set slot_y0 [period_above [expr {$pointer_y + $pointer_height + $well_gap}]]
-set slot_y3 [period_below [expr {$core_top - $slot_height}]]
-set pair_gap [expr {[period_above [expr {$slot_height + $well_gap}]] - $slot_height}]
-set between [expr {$slot_y3 - $slot_y0 - $slot_height - 2 * $slot_height - $pair_gap}]
-set least [expr {[lindex $pair_channels 0] + [lindex $pair_channels 1]}]
-if {$between < $least} {
-    error [format "core is %.2f um short of the SRAM column" [expr {$least - $between}]]
+set grid_step [to_microns [[$db getTech] getManufacturingGrid]]
+proc grid_below {y} {
+    return [expr {floor($y / $::grid_step + 1e-9) * $::grid_step}]
 }
-set slot_y2 [period_below [expr {$slot_y3 - [lindex $pair_channels 1] - $slot_height}]]
-set slot_y1 [expr {$slot_y2 - $slot_height - $pair_gap}]
+set pointer_y [expr {$core_y + $pointer_channel}]
+set slot_y0 [expr {$pointer_y + $pointer_height + $well_gap}]
+set slot_y3 [grid_below [expr {$core_top - $slot_height}]]
+set slot_y2 [expr {$slot_y3 - [lindex $pair_channels 1] - $slot_height}]
+set slot_y1 [expr {$slot_y2 - $well_gap - $slot_height}]
+set pair0_channel [expr {$slot_y1 - $slot_y0 - $slot_height}]
+if {$pair0_channel < [lindex $pair_channels 0] - 1e-6} {
+    error [format "core is %.2f um short of the SRAM column" [expr {[lindex $pair_channels 0] - $pair0_channel}]]
+}
 puts [format "Channels: pointer table %.2f um, pair 0 %.2f um, pair 1 %.2f um" \
     [expr {$pointer_y - $core_y}] [expr {$slot_y1 - $slot_y0 - $slot_height}] \
     [expr {$slot_y3 - $slot_y2 - $slot_height}]]
@@ -160,6 +156,31 @@ foreach inst $slot_srams {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [to_dbu $core_x] [expr {[$box yMin] - [to_dbu $halo_y]}] \
         [$box xMin] [expr {[$box yMax] + [to_dbu $halo_y]}]
+}
+
+# WRITE REGISTERS
+# Each pair's write address, enable and data registers and their clock gate are held to its own channel,
+# from the SRAMs' west edge to 20 um past their east edge, where the logic that feeds them begins.
+set write_reach 20.0
+foreach pair {0 1} lower [list [lindex $slot_srams 0] [lindex $slot_srams 2]] upper [list [lindex $slot_srams 1] [lindex $slot_srams 3]] {
+    set region [odb::dbRegion_create $block pair${pair}_write]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + [to_dbu $halo_y]}] \
+        [expr {[[$lower getBBox] xMax] + [to_dbu $write_reach]}] [expr {[[$upper getBBox] yMin] - [to_dbu $halo_y]}]
+    set group [odb::dbGroup_create $region pair${pair}_write]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match "u_receive.pair${pair}_data*" $name] || [string match "u_receive.pair${pair}_address*" $name] ||
+            [string match "u_receive.pair${pair}_write*" $name] || [string match "u_receive.u_pair${pair}_gate.*" $name]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "Pair $pair write registers held to their channel: $members cells"
+    if {$members != 75} {
+        error "expected 75 write cells of pair $pair (64 data, 9 address, enable and clock gate), found $members"
+    }
 }
 
 # PINS

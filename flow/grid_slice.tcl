@@ -28,26 +28,28 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
 # Metal5 stripes, each 1.0 um wide and centred between two reserved tracks, cross the SRAMs' Metal4 supply
-# pins and join the TopMetal1 stripes. The pitch is a whole number of reservation periods.
+# pins and join the TopMetal1 stripes. The pitch is a whole number of reservation periods. SRAMs stand at
+# any height, so each gets a grid of its own whose offset from its edge puts the stripes on the same
+# absolute phase.
 set sram_stripe_width 1.0
 set sram_stripe_pitch [expr {10 * $reserved_period}]
-set sram_stripe_offset [expr {$reserved_period / 2 + $reserved_period}]
-set sram_masters {}
+set sram_stripe_phase [expr {$reserved_period / 2 + $reserved_period}]
+set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    if {[[$inst getBBox] yMin] % [to_dbu $reserved_period]} {
-        error "[$inst getName] does not start on a reservation period"
-    }
-    lappend sram_masters [[$inst getMaster] getName]
+    set edge [to_microns [[$inst getBBox] yMin]]
+    set offset [expr {fmod($sram_stripe_phase - fmod($edge, $reserved_period) + $reserved_period, $reserved_period) + $reserved_period}]
+    set grid sram_$sram_count
+    set pattern "^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$"
+    define_pdn_grid -name $grid -macro -instances [list $pattern] -grid_over_boundary -halo 0
+    add_pdn_stripe -grid $grid -layer Metal5 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+    add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+    puts [format "SRAM %s at y = %.3f um: stripe offset %.3f um" [$inst getName] $edge $offset]
+    incr sram_count
 }
-set sram_masters [lsort -unique $sram_masters]
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -halo 0
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_stripe_width -pitch $sram_stripe_pitch \
-    -offset $sram_stripe_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 remove_rail_stacks {VDD VSS}
 stack_and_stitch_rails {VDD VSS}

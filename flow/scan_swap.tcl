@@ -13,7 +13,8 @@ if {$scan_enable eq "NULL"} {
 
 # MUX-D SWAP
 # Each standard-cell flop (the SRAMs count as registers too) becomes its scan twin (sg13g2_dfrbp* to sg13g2_sdfrbp*) under the same name, with SCE on
-# scan_en. Until the chains are stitched, each flop's scan input holds its own output.
+# scan_en, and in the flop's placement group. Until the chains are stitched, each flop's scan input holds its own
+# output.
 set swapped 0
 set missing {}
 foreach register [all_registers -edge_triggered -cells] {
@@ -30,6 +31,7 @@ foreach register [all_registers -edge_triggered -cells] {
     }
 
     set name [$flop getName]
+    set group [$flop getGroup]
     set connections {}
     foreach iterm [$flop getITerms] {
         set net [$iterm getNet]
@@ -39,6 +41,9 @@ foreach register [all_registers -edge_triggered -cells] {
     }
     odb::dbInst_destroy $flop
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict for {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
