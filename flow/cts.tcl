@@ -258,8 +258,9 @@ read_constraints
 # The tree builder delays the top's registers by a chain of buffers at the root, to meet the blocks'
 # registers, but it balances against the blocks' clock tree paths, which their gated branches stretch.
 # The registers on both sides of the blocks' data ports must meet within the transfer budget, so buffers
-# come off the root end of that chain until the top's port registers arrive, on average, when the
-# blocks' own do (the block's clock pin plus the mean latency of its port registers, from its view).
+# come off the root end of that chain, or are added there, until the top's port registers arrive, on
+# average, when the blocks' own do (the block's clock pin plus the mean latency of its port registers,
+# from its view).
 proc port_register_clock_pins {cells} {
     set pins {}
     foreach cell $cells {
@@ -345,6 +346,40 @@ proc align_port_registers {blocks latency_file} {
         lappend shifts [format %.3f $shift]
     }
     puts "Port registers: $trimmed buffers taken off [llength $shifts] chains, which now arrive earlier by $shifts ns"
+
+    # Where the top's registers come early, each chain grows at its root end by buffers of its own kind,
+    # as many as its first buffer's delay goes into the lead.
+    if {$excess >= 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set added {}
+    foreach chain [delay_chains [[$block findBTerm clk] getNet]] {
+        set chain_index [llength $added]
+        set first [lindex $chain 0]
+        set delay [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+        set count [expr {int(round(-$excess / $delay))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set root_net [[$first findITerm A] getNet]
+            set name port_delay_${chain_index}_$i
+            set buffer [odb::dbInst_create $block [$first getMaster] $name]
+            $buffer setLocation {*}[$first getLocation]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $net
+            [$buffer findITerm A] connect $root_net
+            [$buffer findITerm X] connect $net
+            set first $buffer
+        }
+        lappend added $count
+    }
+    global_connect
+    estimate_parasitics -placement
+    set top_mean [mean [lmap pin [dict values $top_pins] {get_property $pin arrival_max_rise}]]
+    puts [format "Port registers: %s buffers added ahead of %d chains; the top's now at %.3f ns on average" \
+        [join $added /] [llength $added] $top_mean]
 }
 
 # The uppermost chains of single-load buffers below a clock net, each from its first buffer on, that
