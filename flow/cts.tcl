@@ -348,38 +348,51 @@ proc align_port_registers {blocks latency_file} {
     puts "Port registers: $trimmed buffers taken off [llength $shifts] chains, which now arrive earlier by $shifts ns"
 
     # Where the top's registers come early, each chain grows at its root end by buffers of its own kind,
-    # as many as its first buffer's delay goes into the lead.
+    # in rounds, until one more buffer would overshoot. A round adds to every chain as many buffers as the
+    # lead asks for at the last round's gain per buffer (at first, a chain buffer's own delay).
     if {$excess >= 0} {
         return
     }
     set block [ord::get_db_block]
-    set added {}
-    foreach chain [delay_chains [[$block findBTerm clk] getNet]] {
-        set chain_index [llength $added]
-        set first [lindex $chain 0]
-        set delay [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
-        set count [expr {int(round(-$excess / $delay))}]
-        for {set i 0} {$i < $count} {incr i} {
-            set root_net [[$first findITerm A] getNet]
-            set name port_delay_${chain_index}_$i
-            set buffer [odb::dbInst_create $block [$first getMaster] $name]
-            $buffer setLocation {*}[$first getLocation]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_clock]
-            $net setSigType CLOCK
-            [$first findITerm A] disconnect
-            [$first findITerm A] connect $net
-            [$buffer findITerm A] connect $root_net
-            [$buffer findITerm X] connect $net
-            set first $buffer
-        }
-        lappend added $count
+    set chains [delay_chains [[$block findBTerm clk] getNet]]
+    if {![llength $chains]} {
+        error "the top's registers come [format %.3f [expr {-$excess}]] ns early, and no delay chain leads to them"
     }
-    global_connect
-    estimate_parasitics -placement
-    set top_mean [mean [lmap pin [dict values $top_pins] {get_property $pin arrival_max_rise}]]
-    puts [format "Port registers: %s buffers added ahead of %d chains; the top's now at %.3f ns on average" \
-        [join $added /] [llength $added] $top_mean]
+    set heads [lmap chain $chains {lindex $chain 0}]
+    set first [lindex $heads 0]
+    set gain [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+    set added 0
+    for {set round 0} {$round < 8} {incr round} {
+        set count [expr {int(round(-$excess / $gain))}]
+        if {$count < 1} {
+            break
+        }
+        set heads [lmap head $heads {
+            for {set i 0} {$i < $count} {incr i} {
+                set root_net [[$head findITerm A] getNet]
+                set name port_delay_[incr added]
+                set buffer [odb::dbInst_create $block [$head getMaster] $name]
+                $buffer setLocation {*}[$head getLocation]
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block ${name}_clock]
+                $net setSigType CLOCK
+                [$head findITerm A] disconnect
+                [$head findITerm A] connect $net
+                [$buffer findITerm A] connect $root_net
+                [$buffer findITerm X] connect $net
+                set head $buffer
+            }
+            set head
+        }]
+        global_connect
+        estimate_parasitics -placement
+        set top_mean_before $top_mean
+        set top_mean [mean [lmap pin [dict values $top_pins] {get_property $pin arrival_max_rise}]]
+        set excess [expr {$top_mean - $block_mean}]
+        set gain [expr {max(0.01, ($top_mean - $top_mean_before) / $count)}]
+        puts [format "Port registers: %d buffers added ahead of each of %d chains; the top's now at %.3f ns on average" \
+            $count [llength $heads] $top_mean]
+    }
 }
 
 # The uppermost chains of single-load buffers below a clock net, each from its first buffer on, that
