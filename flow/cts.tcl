@@ -515,9 +515,37 @@ proc raise_gated_leaves {} {
     return $raised
 }
 
+# BLOCK CLOCK PINS
+# Each block's clock pin gets a buffer of its own beside it, so that the long branches to the north slices
+# end on a buffer's input. The final ECO otherwise put one there for slew, after the branches had been
+# balanced, and the north slices' registers came 0.33 ns after the south ones'.
+proc buffer_block_clocks {blocks} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    foreach inst $blocks {
+        set pin [$inst findITerm clk]
+        lassign [$pin getAvgXY] found x y
+        set name [string map {. _} [$inst getName]]_clock_buffer
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [$pin getNet]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        $pin disconnect
+        $pin connect $output
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+    }
+    global_connect
+    return [llength $blocks]
+}
+
 if {[llength $hardened_blocks]} {
     estimate_parasitics -placement
     puts "Gated leaves raised: [raise_gated_leaves]"
+    estimate_parasitics -placement
+    puts "Block clock pins: [buffer_block_clocks $hardened_blocks] buffers added"
     estimate_parasitics -placement
     align_port_registers $hardened_blocks $::env(BLOCK_LATENCY)
 }
