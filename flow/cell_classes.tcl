@@ -54,6 +54,7 @@ set classes {
     antenna_block     antenna   {antenna diodes at hardened blocks}
     antenna_router    antenna   {antenna diodes of the router's repair}
     tie_layout        tie       {tie cells, one per load}
+    tie_group         tie       {tie cells of the repair stage, up to 8 pins each}
     other             other     {other (named list)}
 }
 set keys [lmap {key group label} $classes {set key}]
@@ -187,6 +188,9 @@ proc cell_class {inst origin} {
         }
         if {[regexp {^scan_lockup_.*_tie$} $name]} {
             return tie_lockup
+        }
+        if {[regexp {^constant_[01]_[0-9]+$} $name]} {
+            return tie_group
         }
         set net [output_net $inst]
         return [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 ? "tie_layout" : ""}]
