@@ -550,6 +550,12 @@ if {[llength $hardened_blocks]} {
     align_port_registers $hardened_blocks $::env(BLOCK_LATENCY)
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by position before the tree existed, so neighbours on a chain often sit on
+# different leaves, and the skew between leaves then asks for hold cells on the shift paths. Each chain
+# is stitched again to visit the flops of one leaf together. Its ends, ports, lockup latches, length and
+# clock stay as they were.
+source flow/scan_order.tcl
 
 # TIMING REPAIR
 # Setup first, then hold with 0.1 ns in hand, which the SRAM inputs need at the fast corner.

@@ -159,7 +159,7 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),
 endef
 
 define route_rules
-$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def $(BLOCK_LATENCY_$(1)),RUN_OPENROAD,BLOCK_LATENCY="$(BLOCK_LATENCY_$(1))"))
+$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def flow/scan_order.tcl $(BLOCK_LATENCY_$(1)),RUN_OPENROAD,BLOCK_LATENCY="$(BLOCK_LATENCY_$(1))"))
 $(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),12_eco,eco_timing,$(BUILD)/$(1)/11_route.def,RUN_OPENROAD,ECO_FROM=11_route ECO_TO=12_eco ROUTE_CORNERS=fast))
