@@ -494,6 +494,9 @@ DFT
 
 - Full scan with mux-D flops (``sg13g2_sdfrbpq_1``), swapped in after the
   floorplan and stitched by location after a first global placement.
+- The clock tree stage stitches each chain again, so that it visits the flops
+  of one clock leaf together and a shift path sees one leaf's skew. A chain
+  keeps its ends, ports, lockup latches, clock and length.
 - Nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` are core chains on
   ``clk``, ``scan_in[8]`` to ``scan_out[8]`` is the ring chain on
   ``ring_clk``. No chain changes clock.

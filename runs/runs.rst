@@ -152,6 +152,28 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,231,000
      - `clock pins and ACK port <13-clock-pins-and-ack-port.rst>`_
+   * - 13
+     - 12fbf25
+     - slice
+     - chains by clock leaf, final ECO
+     - +0.187
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 1,728,800
+     - `scan chains by leaf <16-scan-order-by-leaf.rst>`_
+   * - 14
+     - 12fbf25
+     - top
+     - chains by clock leaf, final ECO
+     - +0.727
+     - 0
+     - +0.087
+     - none
+     - 0
+     - 8,183,800
+     - `scan chains by leaf <16-scan-order-by-leaf.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
