@@ -106,10 +106,16 @@ $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),typ,TYP)))
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),fast,FAST)))
 
 # PICTURES
-# RUN_VIEWER draws a DEF into a PNG, such as build/arq_slice/8_place.png.
+# RUN_VIEWER draws a DEF into a PNG, such as build/arq_slice/8_place.png, and flow/gds_picture.py a level's
+# GDS, the slices' own layout included, into build/LEVEL/LEVEL_gds.png.
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	@test -n "$(RUN_VIEWER)" || { echo "tools/flow.mk gives no RUN_VIEWER" >&2; exit 1; }
 	PICTURE_DEF=$< PICTURE_PNG=$@ BLOCK_LEFS="$(BLOCK_LEFS_$(firstword $(subst /, ,$*)))" $(RUN_VIEWER) flow/picture.tcl
+
+GDS_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+$(BUILD)/%_gds.png: $(BUILD)/%.gds flow/gds_picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	$(PYTHON_EXE) flow/gds_picture.py $< $@ $(GDS_LAYER_PROPERTIES)
 
 # TARGETS
 PLACE_arq_slice := $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/8_place.checked \

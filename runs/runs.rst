@@ -179,3 +179,7 @@ The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
 The ring reset in node 0's take cycle is recorded in
 `ring reset at the take <15-ring-reset-at-take.rst>`_; it ran the testbench only.
+
+A trial repair of the clock-layer pieces in the final ECO, on the layouts of
+c295ca1, is recorded in `clock pin access <18-clock-pin-access.rst>`_; it was
+not taken into the flow.
