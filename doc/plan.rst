@@ -1160,8 +1160,9 @@ As built
 ~~~~~~~~
 
 The layout moved from the derived figures above where routing asked for it.
-The figures are those of the clean-checkout run (the slice of commit a050d91,
-the top of 6edb7e7).
+The figures are those of the 284-row outline with grouped tie cells and
+scan chains ordered by clock leaf (runs/17-outline-ties-and-top-tree.rst and
+runs/16-scan-order-by-leaf.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1172,33 +1173,34 @@ the top of 6edb7e7).
      - Why
    * - Slice core
      - 1,627.20 x 1,084.86 um
-     - 1,616.16 x 1,077.30 um (285 rows)
+     - 1,610.40 x 1,073.52 um (284 rows), die 1,620.00 x 1,085.28 um
      - the SRAM column sets the height, same 1.5:1
    * - Pointer-table and pair channels
      - 26 and 50 um
-     - 21.2 um, 59.1 um (pair 0) and 47.4 um (pair 1)
-     - pair 0's channel also takes most of pair 1's write registers; narrower
-       settings overflowed or stalled the router (runs/11-slice-floorplan-views.rst)
+     - 20.0 um, 59.5 um (pair 0) and 47.0 um (pair 1)
+     - each pair's write registers are steered to its own channel in global
+       placement; narrower channels overflowed or stalled the router
+       (runs/11-slice-floorplan-views.rst)
    * - Gap between back-to-back SRAMs
      - none
-     - 1.8 um, rounded up to the 1.68 um reservation period
+     - 1.8 um, each SRAM with a Metal5 grid offset to its own position
      - p-well between the SRAMs' n-wells (NW.b1)
    * - Slice utilization
      - 56%
-     - 55.5% at placement, 59.1% after tree, repair and ECO
-     - the well gaps took a row; with 283 rows pair 0's channel overflowed
+     - 55.4% at placement
+     - the SRAM column takes 284 rows, where the area alone takes 280
    * - Keep-out beside each SRAM's logic edge
      - two sites
      - 3.44 um
      - n-well spacing to the SRAMs' wells
    * - Spine rows
      - 244.80 um at 56%
-     - 347.04 um at 50%, placed at a density of 0.55
+     - 347.52 um at 50%, placed at a density of 0.55
      - the top's clock tree could not be legalized beside the slices at 56%;
        at a placement density of 0.66 the spine's vertical tracks overflowed
    * - Die
      - 3,558.72 x 2,251.20 um
-     - 3,679.20 x 2,237.76 um
+     - 3,668.16 x 2,231.04 um
      - wider spine
    * - Lockup latches
      - in the slices
@@ -1207,32 +1209,30 @@ the top of 6edb7e7).
        its budget by 1.4 ns
    * - Cells per slice
      - 16,000
-     - 13,264 from synthesis, 19,409 placed
-     - the layout adds 3,147 repair buffers, 1,502 hold cells, 1,164 tie
-       cells, 1,005 clock tree cells, 195 port buffers and 9 diodes
+     - 13,264 from synthesis, 17,571 placed
+     - the layout adds repair buffers, hold cells, tie cells, the clock tree
+       and port buffers (runs/14-cell-classes.rst)
    * - Cells at the top
      - 12,000
-     - 14,324 from synthesis, 20,906 placed
-     - the layout adds 3,892 repair buffers, 1,485 hold cells, 1,124 clock
-       tree cells, 1,108 diodes at the slices' pins, 100 port buffers and 44
-       lockup latches and their tie cells
+     - 14,324 from synthesis, 20,729 placed
+     - the layout adds repair buffers, hold cells, the clock tree, 1,108
+       diodes at the slices' pins and 36 lockup latches
    * - Cells in all
      - about 76,000
-     - 67,380 from synthesis, 98,542 placed
+     - 67,380 from synthesis, 91,013 placed
      - four slices and the top
    * - Tie cells per slice
      - about 150, eight pins each
-     - 1,164, one per tied SRAM pin, and 334 buffers behind the tie-high on
-       the reset pins of flops without reset
-     - the repair stage gives each tied SRAM pin a tie cell of its own
+     - 527, at most eight pins each within 40 um
+     - the repair stage gives each tied SRAM pin a tie cell of its own, and
+       the flow groups them again after it
    * - Hold delay cells per slice
      - about 210, at the SRAM inputs
-     - 254 at the SRAM inputs, 512 on other functional paths and 736 on scan
-       shift paths
-     - the scan chains are stitched before the tree, and most links cross
-       leaf nets
+     - 456 at the SRAM inputs, 180 on other functional paths and 116 on
+       scan shift paths
+     - the chains are stitched again after the tree, each visiting one clock
+       leaf's flops together
 
-The cell counts are those of the signed-off layouts of commit c295ca1, sorted
-by class in runs/14-cell-classes.rst, which also weighs what the tie cells,
-the shift-path hold cells and the top's diodes would come to with the fixes
-it proposes.
+The cell counts are those of ``make cell-classes`` on these layouts. The
+layouts of c295ca1 placed 19,409 cells per slice and 20,906 at the top,
+98,542 in all (runs/14-cell-classes.rst).

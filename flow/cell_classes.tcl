@@ -229,13 +229,13 @@ proc cell_class {inst origin} {
         if {[regexp {^clkload[0-9]+$} $name]} {
             return [expr {[output_net $inst] eq "NULL" ? "tree_dummy" : ""}]
         }
-        if {[regexp {^delaybuf_[0-9]+_} $name]} {
+        if {[regexp {^delaybuf_[0-9]+_|^port_delay_[0-9]+$} $name]} {
             return [expr {[drives_clock $inst] ? "tree_delay" : ""}]
         }
         if {[regexp {^clkbuf_} $name]} {
             return [expr {[drives_clock $inst] ? "tree" : ""}]
         }
-        if {[regexp {_split_[0-9]+$|^sram_clock_tap_} $name]} {
+        if {[regexp {_split_[0-9]+$|^sram_clock_tap_|^u_slice[0-9]+_clock_buffer$} $name]} {
             return [expr {[drives_clock $inst] ? "tree_split" : ""}]
         }
         if {[regexp {^(clock_leaf|clock_pin_buffer)_} $name]} {
