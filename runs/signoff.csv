@@ -5,35 +5,35 @@ arq_slice,bench_egress_cycles_per_lpdu,15.2
 arq_slice,bench_ingress_cycles_per_lpdu,17
 arq_slice,bench_steady_end_ns,59412.9
 arq_slice,bench_steady_start_ns,2652
-arq_slice,cell_area_um2,376013
-arq_slice,core_area_um2,1.74109e+06
-arq_slice,die_area_um2,1.76987e+06
+arq_slice,cell_area_um2,355960
+arq_slice,core_area_um2,1.7288e+06
+arq_slice,die_area_um2,1.75815e+06
 arq_slice,excepted_endpoints,3288
 arq_slice,exceptions,12
-arq_slice,hold_slack_ns,0.092086
+arq_slice,hold_slack_ns,0.12479
 arq_slice,max_delays_ns,48.695
 arq_slice,period_ns,8.695
-arq_slice,power_mw,11.93
-arq_slice,setup_slack_ns,0.702817
+arq_slice,power_mw,11.2807
+arq_slice,setup_slack_ns,0.21188
 arq_slice,synth_cells,13264
 arq_slice,timed_endpoints,16021
-arq_slice,wire_length_um,1.55464e+06
+arq_slice,wire_length_um,1.26355e+06
 arq_top,bench_ack_latency_cycles,9
 arq_top,bench_cycles,26726
 arq_top,bench_egress_cycles_per_lpdu,15.2
 arq_top,bench_ingress_cycles_per_lpdu,17
 arq_top,bench_steady_end_ns,59412.9
 arq_top,bench_steady_start_ns,2652
-arq_top,cell_area_um2,477795
-arq_top,core_area_um2,760054
-arq_top,die_area_um2,8.23102e+06
+arq_top,cell_area_um2,476260
+arq_top,core_area_um2,760589
+arq_top,die_area_um2,8.18381e+06
 arq_top,excepted_endpoints,4430
 arq_top,exceptions,12
-arq_top,hold_slack_ns,0.103215
+arq_top,hold_slack_ns,0.117556
 arq_top,max_delays_ns,48.695
 arq_top,period_ns,8.695
-arq_top,power_mw,81.6626
-arq_top,setup_slack_ns,0.35023
+arq_top,power_mw,78.5235
+arq_top,setup_slack_ns,0.587072
 arq_top,synth_cells,14324
 arq_top,timed_endpoints,23277
-arq_top,wire_length_um,1.95523e+06
+arq_top,wire_length_um,2.00361e+06
