@@ -15,12 +15,16 @@ the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
 block and what the block needs from the chip.
 
 Unless a table says otherwise, figures come from the whole sign-off of each
-level on the layouts of commit c295ca1 (runs table rows 11 and 12, record
-runs/13). Commit c295ca1 builds the slice of commit a24fce0 unchanged. Both
-levels give SIGNOFF PASS there. The design is not signed off as a whole yet.
-The project's rule report still counts 7 pieces of clock net on Metal2 and
-Metal3 in the slice and 10 at the top, and no ``make signoff`` from a clean
-checkout has run on this state.
+level on the 284-row layouts, which a ``make signoff`` from a clean checkout
+builds (runs/19). Both levels give SIGNOFF PASS there. The design is not
+signed off as a whole. Three misses stay listed with their figures:
+
+- The project's rule report counts 3 pieces of clock net on Metal2 and
+  Metal3 in the slice and 2 at the top.
+- The skew of the port registers of both levels is 0.410 ns at the slow
+  corner against 0.30 ns (see `Clock latency and skew`_).
+- The slice's utilization at placement is 55.4% against the
+  specification's 56%.
 
 Hand-off views
 --------------
@@ -93,11 +97,12 @@ Some properties of the views that the chip team will meet:
 Outline and pins
 ----------------
 
-``arq_top`` is a rectangle of 3,678.24 x 2,237.76 um (read from its LEF and
-DEF, c295ca1). Its height is exactly 1,332 periods of 1.68 um and its width
-7,663 sites of 0.48 um. Inside, two columns of two slices stand about a
-vertical spine, with 20.16 um channels between the slices and to the die
-edge.
+``arq_top`` is a rectangle of 3,668.16 x 2,231.04 um (read from its LEF and
+DEF, the 284-row layouts of runs/19). Its height is exactly 1,328 periods of
+1.68 um and its width 7,642 sites of 0.48 um. Inside, two columns of two
+slices stand about a vertical spine, with 20.16 um channels between the
+slices and to the die edge. Each slice is 1,620.00 x 1,085.28 um, with 284
+rows in its core (read from its LEF).
 
 .. list-table::
    :header-rows: 1
@@ -109,23 +114,23 @@ edge.
    * - ``u_slice0``
      - R0
      - 20.16, 20.16
-     - 1,645.92, 1,108.80
+     - 1,640.16, 1,105.44
    * - ``u_slice1``
      - R0
-     - 20.16, 1,128.96
-     - 1,645.92, 2,217.60
+     - 20.16, 1,125.60
+     - 1,640.16, 2,210.88
    * - spine rows
      -
-     - 1,666.08, 20.79
-     - 2,012.16, 2,216.97
+     - 1,660.32, 20.79
+     - 2,007.84, 2,209.41
    * - ``u_slice2``
      - MY
-     - 2,032.32, 1,128.96
-     - 3,658.08, 2,217.60
+     - 2,028.00, 1,125.60
+     - 3,648.00, 2,210.88
    * - ``u_slice3``
      - MY
-     - 2,032.32, 20.16
-     - 3,658.08, 1,108.80
+     - 2,028.00, 20.16
+     - 3,648.00, 1,105.44
 
 Signal pins
 ~~~~~~~~~~~
@@ -147,32 +152,32 @@ westmost of its bus).
    * - south
      - ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``
      - 4
-     - 1,676.16 to 1,683.36
+     - 1,670.40 to 1,677.60
      - 2.40
    * - south
      - ``ingress_*``
      - 69
-     - 1,688.16 to 1,851.36
+     - 1,682.40 to 1,845.60
      - 2.40
    * - south
      - ``ring_in_*``, ``ring_out_*``
      - 18
-     - 1,856.16 to 1,896.96
+     - 1,850.40 to 1,891.20
      - 2.40
    * - south
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
      - 20
-     - 1,901.76 to 1,947.36
+     - 1,896.00 to 1,941.60
      - 2.40
    * - north
      - ``egress_*``
      - 82
-     - 1,676.16 to 1,831.68
+     - 1,670.40 to 1,825.92
      - 1.92
    * - north
      - ``ack_*``
      - 68
-     - 1,835.52 to 1,964.16
+     - 1,829.76 to 1,958.40
      - 1.92
 
 The 111 south pins and 150 north pins are all the block's signal ports. No
@@ -182,8 +187,8 @@ Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are TopMetal2 stripes, 5.0 um wide, that run east to west
-across the whole die. Each net has 22 stripes at a pitch of 100.8 um, and the
-two nets alternate 50.4 um apart.
+across the whole die. ``VSS`` has 22 stripes and ``VDD`` 21, each at a pitch
+of 100.8 um, and the two nets alternate 50.4 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +200,7 @@ two nets alternate 50.4 um apart.
      - y = 45.36 + 100.8 k, k = 0 to 21 (45.36 to 2,162.16)
      - 5.0
    * - ``VDD``
-     - y = 95.76 + 100.8 k, k = 0 to 21 (95.76 to 2,212.56)
+     - y = 95.76 + 100.8 k, k = 0 to 20 (95.76 to 2,111.76)
      - 5.0
 
 Below them the block has TopMetal1 stripes along the spine and the slices'
@@ -212,7 +217,7 @@ included, holds no metal of the block. The chip may route its own nets on
 these tracks across the block.
 
 - Metal5 tracks run east to west at a 0.42 um pitch from the block's origin.
-  The reserved ones lie at y = 1.68 k um, k = 0 to 1,332, 1,333 tracks in
+  The reserved ones lie at y = 1.68 k um, k = 0 to 1,328, 1,329 tracks in
   all.
 - Block metal of every net, supply and pins included, keeps 0.31 um from the
   center of a reserved track (half the 0.20 um minimum wire and the 0.21 um
@@ -234,8 +239,8 @@ meets the block only at its pins, its supply stripes and the reserved
 tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
 itself.
 
-The rule report on the routed layouts of c295ca1 counts no block shape on a
-reserved track: 145,699 Metal5 shapes in the slice and 100,541 at the top
+The rule report on the 284-row layouts (runs/19) counts no block shape on a
+reserved track: 134,639 Metal5 shapes in the slice and 100,285 at the top
 (build/checks/rule_report.txt).
 
 Clocks and port timing
@@ -268,9 +273,9 @@ Each budget is the share of the period that the chip's side of the port may
 use, counted from the clock edge as it arrives at a reference register inside
 the block. At each level that is the register whose clock arrival is nearest
 the mean arrival of the level's own registers of that clock, at every corner.
-The slices and clock gates do not count in the mean. In the top's layout
-that runs/13 examines, the reference of ``clk`` is
-``u_ack_builder.entry_q[2]``.
+The slices and clock gates do not count in the mean. In the top's 284-row
+layout the reference of ``clk`` is ``u_merger.g_slice[3].u_buffer.in_beat[76]``
+(build/handoff/arq_top_func.sdc).
 
 .. list-table::
    :header-rows: 1
@@ -354,51 +359,63 @@ Latencies are counted from the block's clock pin.
      - Fast
      - Made by
    * - ``clk``: mean at the top's port registers (709 pins), and range
-     - 2.789 (2.690 to 3.319)
-     - 1.817 (1.749 to 2.170)
-     - 1.285 (1.229 to 1.542)
-     - the views' sessions of c295ca1, build/arq_top/arq_top_CORNER.latency
+     - 2.326 (2.197 to 2.982)
+     - 1.519 (1.428 to 1.941)
+     - 1.071 (0.999 to 1.369)
+     - the views' sessions of the 284-row layouts (runs/19),
+       build/arq_top/arq_top_CORNER.latency
    * - ``clk``: mean at the top's own registers, the budgets' reference
-     - 3.044
-     - 1.943
-     - 1.342
-     - whole sign-off of c295ca1
+     - 2.606
+     - 1.661
+     - 1.138
+     - whole sign-off of the 284-row layouts (runs/19)
    * - ``clk``: skew of the top's port registers from that mean (717 pins)
-     - 0.351
-     - 0.236
-     - 0.177
-     - whole sign-off of c295ca1 (at most 0.5)
+     - 0.470
+     - 0.303
+     - 0.219
+     - whole sign-off of the 284-row layouts (runs/19) (at most 0.5)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
-     - 0.296
+     - 0.410
      - not run
-     - 0.133
-     - flat timing of c295ca1 (at most 0.30)
+     - 0.179
+     - flat timing of the 284-row layouts (runs/19) (at most 0.30, missed at
+       slow)
    * - ``clk``: largest insertion delay, flat
-     - 4.778
+     - 3.495
      - not run
-     - 2.073
-     - flat timing of c295ca1, at a slice register
+     - 1.569
+     - flat timing of the 284-row layouts (runs/19), at a register of the
+       top
    * - ``ring_clk``: mean at the top's own registers
-     - 1.056
-     - 0.704
-     - 0.508
-     - whole sign-off of c295ca1
+     - 0.952
+     - 0.613
+     - 0.424
+     - whole sign-off of the 284-row layouts (runs/19)
    * - ``ring_clk``: skew of the top's ring port registers (19 pins)
-     - 0.167
-     - 0.109
-     - 0.076
-     - whole sign-off of c295ca1
+     - 0.037
+     - 0.032
+     - 0.028
+     - whole sign-off of the 284-row layouts (runs/19)
 
-The slice's own views give 1.8189 ns (slow), 1.1927 ns (typical) and 0.8445
+The slice's own views give 1.4262 ns (slow), 0.9390 ns (typical) and 0.6653
 ns (fast) from its ``clk`` pin to its 243 port registers
-(build/arq_slice/arq_slice_CORNER.latency). The top's tree meets them on
-average (runs/13).
+(build/arq_slice/arq_slice_CORNER.latency). The top's tree puts a buffer at
+each slice's clock pin and grows the delay chains ahead of its own port
+registers until these meet the slices' on average (runs/17).
 
 The first row is the flow's reading of the late arrival, and the second and
 third are the sign-off's, with its own extraction and the arrival taken
 midway between early and late. In these readings the top's port registers
-come about 0.25 ns (slow) before the mean of all its registers. The budgets
+come about 0.28 ns (slow) before the mean of all its registers. The budgets
 count from that mean, and the skew check passes against it.
+
+The flat skew of the port registers of both levels misses the spine transfer
+budget of 0.30 ns at the slow corner (0.410 ns) and is a listed miss. The
+mean latency of the north slices' registers is 0.11 to 0.15 ns above the
+south ones' (2.701 and 2.664 ns against 2.551 and 2.557 ns, flat, slow), and
+the slice's own port registers spread over 0.26 ns from its clock pin (1.268
+to 1.528 ns, build/arq_slice/arq_slice_slow.latency). Flat setup and hold
+pass with this skew (see `Timing results`_).
 
 The top's Liberty views give the chip's clock tree builder these clock tree
 paths from ``clk`` at zero input slew:
@@ -410,18 +427,19 @@ paths from ``clk`` at zero input slew:
      - Minimum (ns)
      - Maximum (ns)
    * - slow
-     - 2.462
-     - 4.308
+     - 1.897
+     - 3.062
    * - typical
-     - 1.612
-     - 2.195
+     - 1.296
+     - 2.003
    * - fast
-     - 1.124
-     - 1.563
+     - 0.898
+     - 1.421
 
-The maximum is reached inside a slice, whose gated branches stretch its clock
-tree paths (runs/13). To keep the port budgets, the chip should balance its interface registers against the mean
-latency above, not against the maximum.
+The maximum is reached at the top's own registers. Flat timing gives at
+most 3.495 ns at the top's registers and 2.894 ns in a slice (slow). To keep
+the port budgets, the chip should balance its interface registers against
+the mean latency above, not against the maximum.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -434,38 +452,38 @@ Timing results
      - Top
      - Flat
    * - setup, func, slow
-     - +0.740
-     - +0.350 (``ack_ready`` to ``u_ack_builder.payload_flows[2]``)
-     - +0.217
+     - +0.212
+     - +0.587 (``ack_ready`` to ``u_ack_builder.entry_select[15]``)
+     - +0.186
    * - hold, func, fast
-     - +0.108
-     - +0.103
-     - +0.059
+     - +0.125
+     - +0.118
+     - +0.095
    * - worst output setup, func, slow
-     - +2.217
-     - +1.126 (``ack_data[43]``)
+     - +1.903
+     - +1.000 (``ack_data[38]``)
      -
    * - worst output hold, func, fast
-     - +0.181
-     - +0.242 (``egress_tkeep[7]``)
+     - +0.164
+     - +0.228 (``egress_tdata[32]``)
      -
    * - setup, shift, slow
-     - +20.444
-     - +17.707
-     - +17.638
+     - +20.353
+     - +17.843
+     - +17.786
    * - hold, shift, fast
-     - +0.108
-     - +0.103
-     - +0.059
+     - +0.125
+     - +0.118
+     - +0.095
    * - clock slew, typical (at most 0.150)
-     - 0.137
-     - 0.072
+     - 0.088
+     - 0.061
      -
 
-Slice and top are the whole sign-off of c295ca1. The flat column is the
-project's flat timing of the top with the four slices' netlists and SPEF on
-the same layouts (build/checks/flat), which ran the slow and fast corners
-only.
+Slice and top are the whole sign-off of the 284-row layouts (runs/19). The
+flat column is the project's flat timing of the top with the four slices'
+netlists and SPEF on the same layouts (build/checks/flat), which ran the slow
+and fast corners only.
 
 Power and IR drop
 -----------------
@@ -484,17 +502,17 @@ Liberty view carries no power.
      - Power (mW)
      - Of which
    * - each slice
-     - 12.12
-     - clock 6.70, registers 4.78, logic 0.48, SRAMs 0.15, leakage 0.007
+     - 11.28
+     - clock 5.93, registers 4.78, logic 0.41, SRAMs 0.15, leakage 0.006
    * - the top's own cells
-     - 33.19
-     - clock 17.55, registers 14.67, logic 0.97, leakage 0.007
+     - 33.40
+     - clock 17.83, registers 14.68, logic 0.89, leakage 0.007
    * - four slices, as the top adds them
-     - 48.47
-     - 4 x 12.12
+     - 45.12
+     - 4 x 11.28
    * - the whole block, for the chip
-     - 81.66
-     - 18,979 nJ over the 232.4 us run
+     - 78.52
+     - 18,250 nJ over the 232.4 us run
 
 The run lasts 26,725 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
@@ -512,8 +530,8 @@ pointer table we derive about 1.26 mW for each slice against the sign-off's
 0.15 mW, so the block may draw about 4.4 mW more than the table shows
 (estimate).
 
-At 1.20 V the block's 81.66 mW is an average current of 68 mA on each of
-``VDD`` and ``VSS`` (about 10 mA for each slice and 28 mA for the spine).
+At 1.20 V the block's 78.52 mW is an average current of 65 mA on each of
+``VDD`` and ``VSS`` (about 9.4 mA for each slice and 28 mA for the spine).
 Peak current was not analyzed.
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
@@ -530,30 +548,31 @@ block's pins comes on top.
      - ``VSS``
    * - slice
      - 2%
-     - 0.036% (0.428 mV)
-     - 0.040% (0.478 mV)
+     - 0.025% (0.301 mV)
+     - 0.023% (0.272 mV)
    * - top
      - 1%
-     - 0.040% (0.480 mV)
-     - 0.048% (0.571 mV)
+     - 0.041% (0.491 mV)
+     - 0.044% (0.531 mV)
    * - both, added
      - 3%
-     - 0.076%
-     - 0.087%
+     - 0.066%
+     - 0.067%
 
 The levels' figures are the sign-off's static analysis at the power above,
 as a share of 1.20 V.
-The sum is the project's target check on the same layouts
+The sum adds the two, as the project's target check does
 (build/checks/targets). All rest on the estimated power.
 
 The sign-off holds every supply pin shape at the ideal voltage, and the top's
 pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
-LEF). A 5.0 um stripe has 0.0029 ohm/um. Each stripe carries 68 mA / 22 =
-3.1 mA, about 1.84 mA spread over the slices and 1.26 mA in the spine at the
-middle of the die. Fed from both ends, the drop at the middle is about 5.4
-mV, 0.45% of 1.20 V, on each rail (estimate). That is within the top's 1%
+LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries 65 mA /
+21 = 3.1 mA, about 1.79 mA spread over the slices and 1.33 mA in the spine at
+the middle of the die. Fed from both ends, the drop at the middle is about
+5.5 mV, 0.46% of 1.20 V (estimate). ``VSS`` spreads the same current over 22
+stripes and drops about 5.3 mV, 0.44% (estimate). That is within the top's 1%
 share at the workload's average current, and grows in proportion to the
 current.
 
@@ -686,7 +705,10 @@ Scan
 
 There are nine chains, with no chain changing clock. Each runs from its
 ``scan_in`` pin through the top's own flops, then slices 0, 1, 2 and 3, to
-its ``scan_out`` pin. A lockup latch (``sg13g2_dllrq_1``, open while the
+its ``scan_out`` pin. Within each level the chains are stitched again after
+the clock tree, so that a chain visits the flops of one clock leaf together
+(runs/16). The second stitch keeps each chain's first and last flop, its
+clock and its length. A lockup latch (``sg13g2_dllrq_1``, open while the
 launching clock is low) stands at the top after its own segment and between
 slices, four on each chain and 36 in all. The latches add no shift cycle, and
 no chain inverts.
@@ -717,10 +739,9 @@ no chain inverts.
 
 The counts come from the project's scan shift check, which shifted a pattern
 through every chain of both levels with no mismatch
-(build/checks/arq_top/scan). It ran on the stitched layouts that c295ca1
-finishes, before the final ECO changes of a24fce0 and c295ca1, which add
-clock buffers and delay cells and leave the chains as they are. One load
-takes 2,027 x 40 ns = 81.1 us.
+(build/checks/arq_top/scan). It ran on the final netlists of the 284-row
+layouts (runs/19), with the chains in their leaf order. One load takes
+2,027 x 40 ns = 81.1 us.
 
 The test protocol:
 

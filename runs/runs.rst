@@ -174,11 +174,37 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,183,800
      - `scan chains by leaf <16-scan-order-by-leaf.rst>`_
+   * - 15
+     - 8bfc51d
+     - slice
+     - clean-checkout ``make signoff``
+     - +0.212
+     - 0
+     - +0.125
+     - none
+     - 0
+     - 1,728,800
+     - `clean sign-off <19-clean-signoff.rst>`_
+   * - 16
+     - 8bfc51d
+     - top
+     - clean-checkout ``make signoff``
+     - +0.587
+     - 0
+     - +0.118
+     - none
+     - 0
+     - 8,183,800
+     - `clean sign-off <19-clean-signoff.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
 The ring reset in node 0's take cycle is recorded in
 `ring reset at the take <15-ring-reset-at-take.rst>`_; it ran the testbench only.
+
+The 284-row outline, the grouped tie cells and the top's tree alignment that
+runs 15 and 16 build are recorded in
+`outline, ties and top tree <17-outline-ties-and-top-tree.rst>`_.
 
 A trial repair of the clock-layer pieces in the final ECO, on the layouts of
 c295ca1, is recorded in `clock pin access <18-clock-pin-access.rst>`_; it was
