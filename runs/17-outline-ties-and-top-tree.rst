@@ -154,3 +154,37 @@ code was taken out. Repeaters every 150 um on the top's tree, in place of
 port registers spread over 0.28 ns at the slow corner (1.268 to 1.552 ns from
 the slice's clock pin), so the budget leaves the top's tree 0.02 ns. The
 skew stays listed.
+
+Clock cells of the final ECO
+----------------------------
+
+The final ECO splits clock leaves that miss 140 ps at the typical corner,
+moves leaf buffers, hangs registers of a full trunk on a net with room and
+buffers clock pins. With the 284-row outline and the grouped tie cells, the
+slice's tree comes out of the tree stage within that aim, and the ECO changes
+no clock cell of the slice. The slices' clock pin buffers at the top are now
+built by the tree stage. What the ECO still mends at the top is two leaves of
+``ring_clk``, whose ring registers are spread along the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final ECO
+     - c295ca1
+     - 284-row layouts (runs 15, 16)
+   * - slice: leaves over 140 ps, leaf buffers moved
+     - 9, 20
+     - 0, 0
+   * - slice: clock cells added (leaf and pin buffers)
+     - 14
+     - 0
+   * - top: leaves over 140 ps, leaf buffers moved
+     - 4, 8
+     - 2, 5
+   * - top: clock cells added (leaf and pin buffers)
+     - 12
+     - 3
+
+The tree builder's clustering for the SRAM channels and sites kept for tree
+buffers in the channel rows were not tried, since the slice needs no ECO
+repair now; the top's two ring-clock leaves stay with the final ECO.
