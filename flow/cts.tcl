@@ -541,6 +541,112 @@ proc buffer_block_clocks {blocks} {
     return [llength $blocks]
 }
 
+# PORT REGISTER GATES
+# In the slice, the registers behind its egress and state outputs sit behind clock gates with subtrees
+# of their own, which the tree builder balances against the free branches as a whole by a delay buffer
+# ahead of the gates. In the routed slice their registers came 0.12 and 0.19 ns after the free port
+# registers' mean (those of the input ports), and the registers on both sides of a port must meet
+# within the spine's transfer budget. Here, on placement estimates, the same branches read only 0.06 ns
+# late, so the estimates' error is as large as half a driver's delay (0.13 ns). A gate whose port
+# registers arrive, on average, after the free port registers' mean moves its clock input to the net
+# above its driver, while that net has room for one more load; each move takes one driver's delay off.
+proc level_port_register_pins {} {
+    set pins [dict create]
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        if {[regexp {^(clk|ring_|rst_n|scan_|test_mode)} [get_full_name $port]]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+        }
+        foreach pin [port_register_clock_pins $cells] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $pins]
+}
+
+proc net_driver {net} {
+    return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+}
+
+# The clock gate above a register's clock pin through buffers only, or "" for a free register.
+proc clock_gate_of {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc raise_port_gates {} {
+    set free {}
+    set gated [dict create]
+    foreach pin [level_port_register_pins] {
+        set gate [clock_gate_of $pin]
+        if {$gate eq ""} {
+            lappend free [get_property $pin arrival_max_rise]
+        } else {
+            dict lappend gated $gate $pin
+        }
+    }
+    puts "Port registers: [llength $free] free, [dict size $gated] clock gates with [llength [concat {*}[dict values $gated]]]"
+    if {![llength $free] || ![dict size $gated]} {
+        return 0
+    }
+    set mean_free [mean $free]
+    set raised 0
+    dict for {gate pins} $gated {
+        while {1} {
+            set input [$gate findITerm CLK]
+            set driver [net_driver [$input getNet]]
+            set late [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $mean_free}]
+            set stays [format "Port gate: %s stays, its %d port registers %.3f ns after the free ones' mean of %.3f ns" \
+                [$gate getName] [llength $pins] $late $mean_free]
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                puts "$stays; no buffer drives it"
+                break
+            }
+            set above [[$driver findITerm A] getNet]
+            if {$above eq "NULL" || [llength [clock_net_loads $above]] >= 8} {
+                puts "$stays; the net above [$driver getName] is full"
+                break
+            }
+            set step [expr {[get_property [sta_pin [$driver findITerm X]] arrival_max_rise] - \
+                [get_property [sta_pin [$driver findITerm A]] arrival_max_rise]}]
+            if {$late <= 0} {
+                puts [format "%s; %s's delay is %.3f ns" $stays [$driver getName] $step]
+                break
+            }
+            $input disconnect
+            $input connect $above
+            estimate_parasitics -placement
+            incr raised
+            puts [format "Port gate: %s moves above %s, its %d port registers %.3f ns after the free ones' mean of %.3f ns" \
+                [$gate getName] [$driver getName] [llength $pins] $late $mean_free]
+        }
+    }
+    return $raised
+}
+
+if {![llength $hardened_blocks]} {
+    estimate_parasitics -placement
+    puts "Port gates raised: [raise_port_gates]"
+}
+
 if {[llength $hardened_blocks]} {
     estimate_parasitics -placement
     puts "Gated leaves raised: [raise_gated_leaves]"
