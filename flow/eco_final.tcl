@@ -868,6 +868,135 @@ if {[llength $hardened_blocks]} {
     }
 }
 
+# CLOCK PIN ACCESS
+# Clock nets above the leaf level keep to Metal4 and Metal5 but for the ways into their pins, which the
+# manufacturability rule counts within 1 um of a pin. The tree's nets carry a double-spacing rule, and
+# where another net's Metal4 wire runs within that spacing of the track over a pin, the router left the
+# pin on Metal3 or Metal2 for a Metal4 track 1.3 to 2.8 um off: three such nets in the slice and three
+# at the top. Without the rule on every tree net the router climbed at each pin, but the extra coupling
+# on the long branches cost the top 0.33 ns of setup and spread the port registers by 0.05 ns more
+# (runs/21). So only a net that runs on a lower layer away from its pins loses the rule, with the tree
+# nets whose wires pass within 3 um of that piece, and their wires are routed again, in up to three
+# rounds.
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return $boxes
+}
+
+# The net's pieces on Metal2 or Metal3 that lie beyond the reach of every pin of the net.
+proc wire_jogs {net reach} {
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set jogs {}
+    foreach box [wire_boxes $net] {
+        lassign $box layer x_min y_min x_max y_max
+        if {$layer in {Metal4 Metal5}} {
+            continue
+        }
+        set near 0
+        foreach pin $pins {
+            if {$x_min >= [$pin xMin] - $reach && $x_max <= [$pin xMax] + $reach &&
+                $y_min >= [$pin yMin] - $reach && $y_max <= [$pin yMax] + $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend jogs [list $x_min $y_min $x_max $y_max]
+        }
+    }
+    return $jogs
+}
+
+# The tree nets that jog, each with its pieces; the tree nets whose wires come within a distance of a piece.
+proc jogging_clock_nets {tree_nets} {
+    set jogging [dict create]
+    foreach net $tree_nets {
+        set jogs [wire_jogs $net [to_dbu 1.0]]
+        if {[llength $jogs]} {
+            dict set jogging $net $jogs
+            foreach jog $jogs {
+                puts [format "Clock pin access: %s runs on Metal2 or Metal3 from (%.3f, %.3f) to (%.3f, %.3f)" [$net getName] \
+                    {*}[lmap value $jog {to_microns $value}]]
+            }
+        }
+    }
+    return $jogging
+}
+
+proc clock_neighbours {tree_nets jogging distance} {
+    set neighbours {}
+    foreach net $tree_nets {
+        if {[dict exists $jogging $net] || [$net getNonDefaultRule] eq "NULL"} {
+            continue
+        }
+        set close 0
+        foreach box [wire_boxes $net] {
+            lassign $box layer x_min y_min x_max y_max
+            dict for {jogging_net jogs} $jogging {
+                foreach jog $jogs {
+                    lassign $jog jog_x_min jog_y_min jog_x_max jog_y_max
+                    if {$x_min <= $jog_x_max + $distance && $x_max >= $jog_x_min - $distance &&
+                        $y_min <= $jog_y_max + $distance && $y_max >= $jog_y_min - $distance} {
+                        set close 1
+                        break
+                    }
+                }
+                if {$close} {
+                    break
+                }
+            }
+            if {$close} {
+                break
+            }
+        }
+        if {$close} {
+            lappend neighbours $net
+        }
+    }
+    return $neighbours
+}
+
+set tree_nets [clock_nets_above_leaves]
+set jogging [jogging_clock_nets $tree_nets]
+for {set round 1} {[dict size $jogging] && $round <= 3} {incr round} {
+    start_edits
+    set nets [concat [dict keys $jogging] [clock_neighbours $tree_nets $jogging [to_dbu 3.0]]]
+    foreach net $nets {
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Clock pin access, round $round: [dict size $jogging] nets that jog and [expr {[llength $nets] - [dict size $jogging]}] beside them lose the double-spacing rule and are routed again"
+    route_edits
+    set tree_nets [clock_nets_above_leaves]
+    set jogging [jogging_clock_nets $tree_nets]
+}
+puts "Clock pin access: [dict size $jogging] clock nets still run on Metal2 or Metal3 away from their pins"
+if {$round > 1} {
+    extract_again
+    report_state "After the clock pin access rounds"
+}
+
 # FILLER CELLS
 # Fill that the placer put into an SRAM edge strip is taken out again; any other cell there stops the stage.
 filler_placement $fillers
