@@ -53,6 +53,40 @@ if {$::env(CORNER) eq "slow"} {
         puts "Metal5 obstruction: $bands rectangles between reserved tracks, [format %.2f [to_microns $keep_out]] um clear of each"
     }
 
+    # Each input's gate area is given on its pin's own layer. The abstract writer gives it on the layer
+    # at which the block's own wire reaches the gate (Metal5 for half the slice's inputs), and the
+    # router's antenna check at the top then counts the top's Metal3 and Metal4 on such a pin against
+    # no gate, where sign-off counts them against the gate: it found one net into a slice at 221.93
+    # against 200 that the top's flow had passed (runs/21). On the pin's layer the top's check and
+    # repair see what sign-off sees.
+    set lines {}
+    set pin_lines {}
+    set moved 0
+    foreach line [split $text \n] {
+        if {[regexp {^  PIN (\S+)$} $line]} {
+            set pin_lines [list $line]
+            continue
+        }
+        if {[llength $pin_lines]} {
+            lappend pin_lines $line
+            if {[regexp {^  END } $line]} {
+                set pin_text [join $pin_lines \n]
+                if {[regexp {\n *PORT\n *LAYER (\S+) ;} $pin_text -> pin_layer]} {
+                    incr moved [regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $pin_text "\\1 LAYER $pin_layer ;" pin_text]
+                }
+                lappend lines $pin_text
+                set pin_lines {}
+            }
+            continue
+        }
+        lappend lines $line
+    }
+    if {[llength $pin_lines]} {
+        error "a PIN block of $lef_file has no END"
+    }
+    set text [join $lines \n]
+    puts "Gate areas given on their pins' layers: $moved"
+
     set channel [open $lef_file w]
     puts -nonewline $channel $text
     close $channel
