@@ -463,7 +463,9 @@ proc delay_chains {root} {
 # A clock gate that drives its registers directly is a sink of a leaf like any register, so its
 # registers come a gate's delay after their neighbours. At the top such gates feed the ACK port's
 # registers, which are held to the mean arrival: each one that is late by more than half its leaf
-# buffer's delay moves to the net above that buffer, where the net has room for one more load.
+# buffer's delay moves to the net above that buffer, where the net has room for one more load, and
+# again from there while it stays that late. One move each left an ACK register 0.56 ns after the
+# port registers' mean at sign-off, over its 0.5 ns (runs/21).
 # The timer's pin of a database pin, with the brackets of the cell's name taken literally.
 proc sta_pin {iterm} {
     set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
@@ -495,19 +497,27 @@ proc raise_gated_leaves {} {
             continue
         }
         set registers [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        set leaf_driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-        if {![llength $registers] || $leaf_driver eq "" || ![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+        if {![llength $registers]} {
             continue
         }
-        set above [[$leaf_driver findITerm A] getNet]
-        if {$above eq "NULL" || [llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= 8} {
-            continue
-        }
-        set late [expr {[mean [lmap iterm $registers {get_property [sta_pin $iterm] arrival_max_rise}]] - $mean_all}]
-        set step [expr {[get_property [get_pins [$leaf_driver getName]/X] arrival_max_rise] - [get_property [get_pins [$leaf_driver getName]/A] arrival_max_rise]}]
-        if {$late > $step / 2} {
+        while {1} {
+            set leaf_driver [net_driver [$input getNet]]
+            if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+                break
+            }
+            set above [[$leaf_driver findITerm A] getNet]
+            if {$above eq "NULL" || [llength [clock_net_loads $above]] >= 8} {
+                break
+            }
+            set late [expr {[mean [lmap iterm $registers {get_property [sta_pin $iterm] arrival_max_rise}]] - $mean_all}]
+            set step [expr {[get_property [sta_pin [$leaf_driver findITerm X]] arrival_max_rise] - \
+                [get_property [sta_pin [$leaf_driver findITerm A]] arrival_max_rise]}]
+            if {$late <= $step / 2} {
+                break
+            }
             $input disconnect
             $input connect $above
+            estimate_parasitics -placement
             incr raised
             puts [format "Gated leaf: %s moves above %s, its registers %.3f ns after the mean" [$gate getName] [$leaf_driver getName] $late]
         }
