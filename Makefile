@@ -62,13 +62,18 @@ function-top:
 	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top
 
 # Whole runs, the slice first, since the top's levels check reads the slice's run. A level that fails
-# does not stop the next one or the project's checks; the target fails at the end.
+# does not stop the next one or the project's checks; the target fails at the end. SIGNOFF_FLAGS passes
+# options to both runs; the release target applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: all
 	status=0; \
-	signoff run signoff/arq_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/arq_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/arq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # The test command of the README: functional checks of both levels, the slice's flow through global
 # placement with its checks and equivalence proof, and the early checks of both levels.
@@ -80,4 +85,4 @@ all: synth-slice synth-top equivalence-slice equivalence-top place-slice route-s
     place-top route-top gds-top handoff
 
 .PHONY: all synth-slice synth-top equivalence-slice equivalence-top place-slice route-slice views-slice gds-slice \
-    place-top route-top gds-top handoff ci-layout early signoff ci model function-slice function-top
+    place-top route-top gds-top handoff ci-layout early signoff ci model function-slice function-top release
