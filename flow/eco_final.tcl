@@ -876,8 +876,8 @@ if {[llength $hardened_blocks]} {
 # at the top. Without the rule on every tree net the router climbed at each pin, but the extra coupling
 # on the long branches cost the top 0.33 ns of setup and spread the port registers by 0.05 ns more
 # (runs/21). So only a net that runs on a lower layer away from its pins loses the rule, with the tree
-# nets whose wires pass within 3 um of that piece, and their wires are routed again, in up to three
-# rounds.
+# nets whose wires pass within 3 um of that piece, and their wires are routed again in the closing
+# rounds below.
 proc wire_boxes {net} {
     set boxes {}
     set wire [$net getWire]
@@ -975,9 +975,18 @@ proc clock_neighbours {tree_nets jogging distance} {
     return $neighbours
 }
 
-set tree_nets [clock_nets_above_leaves]
-set jogging [jogging_clock_nets $tree_nets]
-for {set round 1} {[dict size $jogging] && $round <= 3} {incr round} {
+# CLOSING ROUNDS
+# The output delay cells and the clock pin access route nets again, and the moved wires brought eight
+# data nets of the top within 10% of their load limits, three of them over at sign-off (runs/21). Each
+# closing round repairs the data nets over their slew limits or within the load margin, as the first
+# rounds do, together with the tree nets that jog, until neither is left, in up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    set late_nets [lsort -unique [concat [slow_data_nets] [heavy_data_nets]]]
+    set tree_nets [clock_nets_above_leaves]
+    set jogging [jogging_clock_nets $tree_nets]
+    if {![llength $late_nets] && ![dict size $jogging]} {
+        break
+    }
     start_edits
     set nets [concat [dict keys $jogging] [clock_neighbours $tree_nets $jogging [to_dbu 3.0]]]
     foreach net $nets {
@@ -986,16 +995,14 @@ for {set round 1} {[dict size $jogging] && $round <= 3} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "Clock pin access, round $round: [dict size $jogging] nets that jog and [expr {[llength $nets] - [dict size $jogging]}] beside them lose the double-spacing rule and are routed again"
+    puts "Closing round $round: [dict size $jogging] tree nets that jog and [expr {[llength $nets] - [dict size $jogging]}] beside them lose the double-spacing rule and are routed again; [repair_slew] data nets over their slew or load limits"
     route_edits
-    set tree_nets [clock_nets_above_leaves]
-    set jogging [jogging_clock_nets $tree_nets]
-}
-puts "Clock pin access: [dict size $jogging] clock nets still run on Metal2 or Metal3 away from their pins"
-if {$round > 1} {
     extract_again
-    report_state "After the clock pin access rounds"
+    report_state "After closing round $round"
 }
+set late_nets [lsort -unique [concat [slow_data_nets] [heavy_data_nets]]]
+set jogging [jogging_clock_nets [clock_nets_above_leaves]]
+puts "After the closing rounds: [dict size $jogging] clock nets run on Metal2 or Metal3 away from their pins, [llength $late_nets] data nets miss their slew or load limits"
 
 # FILLER CELLS
 # Fill that the placer put into an SRAM edge strip is taken out again; any other cell there stops the stage.
