@@ -420,7 +420,8 @@ paths of the slice's Liberty views, which the slice's gated branches
 stretch, so it delays the top's registers by a buffer chain at the root. The
 tree stage then takes buffers off that chain until the top's registers at the
 slice ports arrive, on average, with the slice's port registers (the slice's
-views give their mean latency, 1.82 ns at the slow corner). The SRAM clock
+views give their mean latency, 1.346 ns from the slice's clock pin at the
+slow corner, runs/20). The SRAM clock
 pins are taken from the tree ahead of their wrapper registers (see the hold
 budget). Register groups with a common enable (per-flow state, counters,
 configuration, mirror rows) run behind clock gates, ``sg13g2_slgcp_1`` inside
@@ -428,7 +429,12 @@ the ``arq_clock_gate`` wrapper. The ACK builder's entry register, which
 ``ack_ready`` loads, has one gate for each eight bits, so that each gate is a
 leaf of the tree and the ACK port's registers stay near the mean arrival; at
 the top a gate that drives its registers directly moves above its leaf buffer
-when they come late by more than half that buffer's delay.
+when they come late by more than half that buffer's delay. In the slice the
+egress and state registers sit behind two gates with subtrees of their own,
+which the tree builder delays by a buffer ahead of both; the tree stage moves
+each such gate above that buffer when its port registers come after the free
+port registers' mean, so that the port registers of both levels meet within
+the 0.30 ns that the transfer budget leaves for skew.
 
 Crossings
 ~~~~~~~~~
@@ -1160,9 +1166,11 @@ As built
 ~~~~~~~~
 
 The layout moved from the derived figures above where routing asked for it.
-The figures are those of the 284-row outline with grouped tie cells and
-scan chains ordered by clock leaf (runs/17-outline-ties-and-top-tree.rst and
-runs/16-scan-order-by-leaf.rst).
+The figures are those of the release layouts: the 284-row outline with
+grouped tie cells, scan chains ordered by clock leaf, the slice's port
+register gates and the final ECO's clock pin access
+(runs/17-outline-ties-and-top-tree.rst, runs/16-scan-order-by-leaf.rst,
+runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1209,17 +1217,17 @@ runs/16-scan-order-by-leaf.rst).
        its budget by 1.4 ns
    * - Cells per slice
      - 16,000
-     - 13,264 from synthesis, 17,571 placed
+     - 13,264 from synthesis, 17,703 placed
      - the layout adds repair buffers, hold cells, tie cells, the clock tree
        and port buffers (runs/14-cell-classes.rst)
    * - Cells at the top
      - 12,000
-     - 14,324 from synthesis, 20,729 placed
+     - 14,324 from synthesis, 20,309 placed
      - the layout adds repair buffers, hold cells, the clock tree, 1,108
        diodes at the slices' pins and 36 lockup latches
    * - Cells in all
      - about 76,000
-     - 67,380 from synthesis, 91,013 placed
+     - 67,380 from synthesis, 91,121 placed
      - four slices and the top
    * - Tie cells per slice
      - about 150, eight pins each
@@ -1228,11 +1236,12 @@ runs/16-scan-order-by-leaf.rst).
        the flow groups them again after it
    * - Hold delay cells per slice
      - about 210, at the SRAM inputs
-     - 456 at the SRAM inputs, 180 on other functional paths and 116 on
-       scan shift paths
+     - 508 at the SRAM inputs, 307 on other functional paths, 135 on scan
+       shift paths and 46 on paths of both modes or scan enable
      - the chains are stitched again after the tree, each visiting one clock
        leaf's flops together
 
-The cell counts are those of ``make cell-classes`` on these layouts. The
-layouts of c295ca1 placed 19,409 cells per slice and 20,906 at the top,
-98,542 in all (runs/14-cell-classes.rst).
+The cell counts are those of ``make cell-classes`` on these layouts (the
+build of commit a1517f2). The layouts of runs/19 placed 17,571 cells per
+slice and 20,729 at the top, 91,013 in all, and those of c295ca1 19,409 and
+20,906, 98,542 in all (runs/14-cell-classes.rst).

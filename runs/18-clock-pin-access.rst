@@ -136,3 +136,7 @@ Open
   the 284-row outline (17-outline-ties-and-top-tree.rst) have 3 pieces in the
   slice and 2 at the top without the trial, and the rule stays listed in the
   pending file with those figures.
+
+The flow later took another way: the final ECO takes the double-spacing rule
+off the jogging tree nets and their neighbours and routes them again, which
+left no piece at either level (runs/21-clock-pin-access-and-top.rst).
