@@ -14,17 +14,13 @@ What the ports and registers do is specified in the interface specification
 the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
 block and what the block needs from the chip.
 
-Unless a table says otherwise, figures come from the whole sign-off of each
-level on the 284-row layouts, which a ``make signoff`` from a clean checkout
-builds (runs/19). Both levels give SIGNOFF PASS there. The design is not
-signed off as a whole. Three misses stay listed with their figures:
-
-- The project's rule report counts 3 pieces of clock net on Metal2 and
-  Metal3 in the slice and 2 at the top.
-- The skew of the port registers of both levels is 0.410 ns at the slow
-  corner against 0.30 ns (see `Clock latency and skew`_).
-- The slice's utilization at placement is 55.4% against the
-  specification's 56%.
+Unless a table says otherwise, figures come from the release run of 1.0:
+the whole sign-off of each level with the release bars and the project's
+checks, from a clean checkout of the release commit (runs/22, "the release
+layouts" below). Both levels give SIGNOFF PASS there, the rule report is
+clean and the project's checks pass. One figure stays listed: the slice's
+utilization at placement is 55.4% against the specification's 56%, on an
+outline that meets its die-area goal.
 
 Hand-off views
 --------------
@@ -88,6 +84,10 @@ Some properties of the views that the chip team will meet:
 - The SPEF files come from one extraction with the kit's rules, which are
   nominal. The slow file scales capacitance by 1.12 and the fast one by
   0.88 through its ``*C_UNIT`` line, and resistance is the same in all three.
+- The LEF abstracts give each input's gate area on its pin's own layer, as if
+  the gate joined the pin there. The block's own wire may reach the gate
+  only on a higher layer, so this is the cautious reading for the chip's
+  antenna check; the sign-off counts a pin's gate the same way.
 - The layouts hold filler cells but no metal fill. Density fill is left to
   the chip, whose fill then covers the block's outline too.
 - Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
@@ -98,7 +98,7 @@ Outline and pins
 ----------------
 
 ``arq_top`` is a rectangle of 3,668.16 x 2,231.04 um (read from its LEF and
-DEF, the 284-row layouts of runs/19). Its height is exactly 1,328 periods of
+DEF, the release layouts). Its height is exactly 1,328 periods of
 1.68 um and its width 7,642 sites of 0.48 um. Inside, two columns of two
 slices stand about a vertical spine, with 20.16 um channels between the
 slices and to the die edge. Each slice is 1,620.00 x 1,085.28 um, with 284
@@ -239,8 +239,8 @@ meets the block only at its pins, its supply stripes and the reserved
 tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
 itself.
 
-The rule report on the 284-row layouts (runs/19) counts no block shape on a
-reserved track: 134,639 Metal5 shapes in the slice and 100,285 at the top
+The rule report on the release layouts (runs/22) counts no block shape on a
+reserved track: 134,063 Metal5 shapes in the slice and 102,653 at the top
 (build/checks/rule_report.txt).
 
 Clocks and port timing
@@ -273,9 +273,9 @@ Each budget is the share of the period that the chip's side of the port may
 use, counted from the clock edge as it arrives at a reference register inside
 the block. At each level that is the register whose clock arrival is nearest
 the mean arrival of the level's own registers of that clock, at every corner.
-The slices and clock gates do not count in the mean. In the top's 284-row
-layout the reference of ``clk`` is ``u_merger.g_slice[3].u_buffer.in_beat[76]``
-(build/handoff/arq_top_func.sdc).
+The slices and clock gates do not count in the mean. In the top's release
+layout the reference of ``clk`` is ``u_ack_builder.entry_q[4]`` and that of
+``ring_clk`` is ``return_data[2]`` (build/handoff/arq_top_func.sdc).
 
 .. list-table::
    :header-rows: 1
@@ -359,63 +359,65 @@ Latencies are counted from the block's clock pin.
      - Fast
      - Made by
    * - ``clk``: mean at the top's port registers (709 pins), and range
-     - 2.326 (2.197 to 2.982)
-     - 1.519 (1.428 to 1.941)
-     - 1.071 (0.999 to 1.369)
-     - the views' sessions of the 284-row layouts (runs/19),
+     - 2.282 (2.161 to 2.999)
+     - 1.482 (1.403 to 1.954)
+     - 1.040 (0.979 to 1.380)
+     - the views' sessions of the release layouts (runs/22),
        build/arq_top/arq_top_CORNER.latency
    * - ``clk``: mean at the top's own registers, the budgets' reference
      - 2.606
-     - 1.661
-     - 1.138
-     - whole sign-off of the 284-row layouts (runs/19)
+     - 1.659
+     - 1.135
+     - whole sign-off of the release layouts (runs/22)
    * - ``clk``: skew of the top's port registers from that mean (717 pins)
-     - 0.470
-     - 0.303
-     - 0.219
-     - whole sign-off of the 284-row layouts (runs/19) (at most 0.5)
+     - 0.499
+     - 0.328
+     - 0.240
+     - whole sign-off of the release layouts (runs/22) (at most 0.5;
+       ``u_ack_builder.entry_q[16]``, 0.6 ps inside the limit at slow)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
-     - 0.410
+     - 0.251
      - not run
-     - 0.179
-     - flat timing of the 284-row layouts (runs/19) (at most 0.30, missed at
-       slow)
+     - 0.122
+     - flat timing of the release layouts (runs/22) (at most 0.30)
    * - ``clk``: largest insertion delay, flat
-     - 3.495
+     - 3.508
      - not run
-     - 1.569
-     - flat timing of the 284-row layouts (runs/19), at a register of the
+     - 1.561
+     - flat timing of the release layouts (runs/22), at a register of the
        top
    * - ``ring_clk``: mean at the top's own registers
-     - 0.952
-     - 0.613
-     - 0.424
-     - whole sign-off of the 284-row layouts (runs/19)
+     - 0.970
+     - 0.622
+     - 0.430
+     - whole sign-off of the release layouts (runs/22)
    * - ``ring_clk``: skew of the top's ring port registers (19 pins)
      - 0.037
-     - 0.032
-     - 0.028
-     - whole sign-off of the 284-row layouts (runs/19)
+     - 0.033
+     - 0.029
+     - whole sign-off of the release layouts (runs/22)
 
-The slice's own views give 1.4262 ns (slow), 0.9390 ns (typical) and 0.6653
+The slice's own views give 1.3505 ns (slow), 0.8915 ns (typical) and 0.6327
 ns (fast) from its ``clk`` pin to its 243 port registers
-(build/arq_slice/arq_slice_CORNER.latency). The top's tree puts a buffer at
-each slice's clock pin and grows the delay chains ahead of its own port
-registers until these meet the slices' on average (runs/17).
+(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.150 ns at the
+slow corner (1.274 to 1.424 ns). The slice's tree moves the clock gates of its
+egress and state registers above the tree builder's delay buffer so that they
+meet its input registers (runs/20). The top's tree puts a buffer at each
+slice's clock pin and grows the delay chains ahead of its own port registers
+until these meet the slices' on average (runs/17).
 
 The first row is the flow's reading of the late arrival, and the second and
 third are the sign-off's, with its own extraction and the arrival taken
 midway between early and late. In these readings the top's port registers
-come about 0.28 ns (slow) before the mean of all its registers. The budgets
+come about 0.32 ns (slow) before the mean of all its registers. The budgets
 count from that mean, and the skew check passes against it.
 
-The flat skew of the port registers of both levels misses the spine transfer
-budget of 0.30 ns at the slow corner (0.410 ns) and is a listed miss. The
-mean latency of the north slices' registers is 0.11 to 0.15 ns above the
-south ones' (2.701 and 2.664 ns against 2.551 and 2.557 ns, flat, slow), and
-the slice's own port registers spread over 0.26 ns from its clock pin (1.268
-to 1.528 ns, build/arq_slice/arq_slice_slow.latency). Flat setup and hold
-pass with this skew (see `Timing results`_).
+The flat skew of the port registers of both levels is 0.251 ns at the slow
+corner, within the spine transfer budget of 0.30 ns. The mean latency of the
+north slices' registers is 0.10 ns above the south ones' (2.665 and 2.663 ns
+against 2.565 and 2.565 ns, flat, slow), which that budget covers together
+with the slice's own spread. Flat setup and hold pass (see `Timing
+results`_).
 
 The top's Liberty views give the chip's clock tree builder these clock tree
 paths from ``clk`` at zero input slew:
@@ -427,17 +429,17 @@ paths from ``clk`` at zero input slew:
      - Minimum (ns)
      - Maximum (ns)
    * - slow
-     - 1.897
-     - 3.062
+     - 1.899
+     - 3.059
    * - typical
-     - 1.296
-     - 2.003
+     - 1.276
+     - 1.990
    * - fast
-     - 0.898
-     - 1.421
+     - 0.882
+     - 1.405
 
 The maximum is reached at the top's own registers. Flat timing gives at
-most 3.495 ns at the top's registers and 2.894 ns in a slice (slow). To keep
+most 3.508 ns at the top's registers and 2.867 ns in a slice (slow). To keep
 the port budgets, the chip should balance its interface registers against
 the mean latency above, not against the maximum.
 
@@ -452,35 +454,35 @@ Timing results
      - Top
      - Flat
    * - setup, func, slow
-     - +0.212
-     - +0.587 (``ack_ready`` to ``u_ack_builder.entry_select[15]``)
-     - +0.186
+     - +0.384
+     - +0.494 (``ack_ready`` to ``u_ack_builder.header_frame_ends[5]``)
+     - +0.361
    * - hold, func, fast
-     - +0.125
-     - +0.118
-     - +0.095
+     - +0.124
+     - +0.074
+     - +0.052
    * - worst output setup, func, slow
-     - +1.903
-     - +1.000 (``ack_data[38]``)
+     - +2.041
+     - +1.222 (``ack_data[58]``)
      -
    * - worst output hold, func, fast
-     - +0.164
-     - +0.228 (``egress_tdata[32]``)
+     - +0.156
+     - +0.256 (``egress_tvalid``)
      -
    * - setup, shift, slow
-     - +20.353
-     - +17.843
-     - +17.786
+     - +20.333
+     - +17.794
+     - +17.772
    * - hold, shift, fast
-     - +0.125
-     - +0.118
-     - +0.095
+     - +0.124
+     - +0.074
+     - +0.052
    * - clock slew, typical (at most 0.150)
-     - 0.088
-     - 0.061
+     - 0.092
+     - 0.064
      -
 
-Slice and top are the whole sign-off of the 284-row layouts (runs/19). The
+Slice and top are the whole sign-off of the release layouts (runs/22). The
 flat column is the project's flat timing of the top with the four slices'
 netlists and SPEF on the same layouts (build/checks/flat), which ran the slow
 and fast corners only.
@@ -505,14 +507,14 @@ Liberty view carries no power.
      - 11.28
      - clock 5.93, registers 4.78, logic 0.41, SRAMs 0.15, leakage 0.006
    * - the top's own cells
-     - 33.40
-     - clock 17.83, registers 14.68, logic 0.89, leakage 0.007
+     - 32.66
+     - clock 17.07, registers 14.68, logic 0.91, leakage 0.007
    * - four slices, as the top adds them
-     - 45.12
+     - 45.10
      - 4 x 11.28
    * - the whole block, for the chip
-     - 78.52
-     - 18,250 nJ over the 232.4 us run
+     - 77.77
+     - 18,074 nJ over the 232.4 us run
 
 The run lasts 26,725 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
@@ -530,8 +532,8 @@ pointer table we derive about 1.26 mW for each slice against the sign-off's
 0.15 mW, so the block may draw about 4.4 mW more than the table shows
 (estimate).
 
-At 1.20 V the block's 78.52 mW is an average current of 65 mA on each of
-``VDD`` and ``VSS`` (about 9.4 mA for each slice and 28 mA for the spine).
+At 1.20 V the block's 77.77 mW is an average current of 65 mA on each of
+``VDD`` and ``VSS`` (about 9.4 mA for each slice and 27 mA for the spine).
 Peak current was not analyzed.
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
@@ -548,16 +550,16 @@ block's pins comes on top.
      - ``VSS``
    * - slice
      - 2%
-     - 0.025% (0.301 mV)
-     - 0.023% (0.272 mV)
+     - 0.025% (0.294 mV)
+     - 0.023% (0.276 mV)
    * - top
      - 1%
-     - 0.041% (0.491 mV)
-     - 0.044% (0.531 mV)
+     - 0.044% (0.525 mV)
+     - 0.048% (0.581 mV)
    * - both, added
      - 3%
-     - 0.066%
-     - 0.067%
+     - 0.068%
+     - 0.071%
 
 The levels' figures are the sign-off's static analysis at the power above,
 as a share of 1.20 V.
@@ -569,7 +571,7 @@ pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
 LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries 65 mA /
-21 = 3.1 mA, about 1.79 mA spread over the slices and 1.33 mA in the spine at
+21 = 3.1 mA, about 1.79 mA spread over the slices and 1.30 mA in the spine at
 the middle of the die. Fed from both ends, the drop at the middle is about
 5.5 mV, 0.46% of 1.20 V (estimate). ``VSS`` spreads the same current over 22
 stripes and drops about 5.3 mV, 0.44% (estimate). That is within the top's 1%
@@ -739,8 +741,8 @@ no chain inverts.
 
 The counts come from the project's scan shift check, which shifted a pattern
 through every chain of both levels with no mismatch
-(build/checks/arq_top/scan). It ran on the final netlists of the 284-row
-layouts (runs/19), with the chains in their leaf order. One load takes
+(build/checks/arq_top/scan). It ran on the final netlists of the release
+layouts (runs/22), with the chains in their leaf order. One load takes
 2,027 x 40 ns = 81.1 us.
 
 The test protocol:

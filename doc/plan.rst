@@ -414,7 +414,10 @@ Domains
      - the ring side of node 0 and of each slice's node
 
 There is no divided or generated clock. Clock nets above the leaf level run
-on Metal4 and Metal5. Each slice has its own tree from its ``clk`` pin. The
+on Metal4 and Metal5, with double spacing; the final ECO takes that spacing
+off the few tree nets whose way into a pin the router left on Metal2 or
+Metal3, and off the tree nets beside them, and routes them again
+(runs/21). Each slice has its own tree from its ``clk`` pin. The
 top's tree builder balances the slices' clock pins against the clock tree
 paths of the slice's Liberty views, which the slice's gated branches
 stretch, so it delays the top's registers by a buffer chain at the root. The

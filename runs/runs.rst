@@ -196,6 +196,50 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,183,800
      - `clean sign-off <19-clean-signoff.rst>`_
+   * - 17
+     - 39ba3b9
+     - slice
+     - whole sign-off, ``--record``
+     - +0.384
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,728,800
+     - `port register gates <20-port-register-gates.rst>`_
+   * - 18
+     - 39ba3b9
+     - top
+     - whole sign-off, ``--record`` (antenna and clocks fail)
+     - +0.582
+     - 0
+     - +0.103
+     - none
+     - 0
+     - 8,183,800
+     - `clock pin access and top <21-clock-pin-access-and-top.rst>`_
+   * - 19
+     - 3254ac8
+     - slice
+     - release run, clean checkout (``make release``)
+     - +0.384
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,728,800
+     - `release 1.0 <22-release-1.0.rst>`_
+   * - 20
+     - 3254ac8
+     - top
+     - release run, clean checkout (``make release``)
+     - +0.494
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 8,183,800
+     - `release 1.0 <22-release-1.0.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -209,3 +253,10 @@ runs 15 and 16 build are recorded in
 A trial repair of the clock-layer pieces in the final ECO, on the layouts of
 c295ca1, is recorded in `clock pin access <18-clock-pin-access.rst>`_; it was
 not taken into the flow.
+
+The slice's port register gates are recorded in
+`port register gates <20-port-register-gates.rst>`_, and the top's fails on
+those layouts with their fixes (clock pin access, gate areas on the slice's
+pins, the ACK gates, closing rounds) in
+`clock pin access and top <21-clock-pin-access-and-top.rst>`_.
+The release run of 1.0 is recorded in `release 1.0 <22-release-1.0.rst>`_.
