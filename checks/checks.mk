@@ -249,11 +249,51 @@ check-targets-selftest: checks/targets.tcl tests/cases/rules_violations.def $(wi
 	grep -q '^IR drop VSS  *pass' $(CHECKS)/selftest_targets/shared.txt
 	grep -q '^port register skew slow  *FAIL' $(CHECKS)/selftest_targets/shared.txt
 
+# STRICT ANTENNA
+# The kit's antenna deck, like sign-off's antenna check, counts a gate as protected once any layer up to
+# TopMetal2 joins its net to a driver. A run-time copy of it (checks/antenna/strict_deck.py) counts each
+# layer's metal until a layer at or below it joins the driver. It reads each level's GDS as streamed,
+# the top with its slices merged in, so that nets across a slice's edge are seen whole.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS := 4
+
+$(CHECKS)/antenna/strict.drc: checks/antenna/strict_deck.py $(ANTENNA_DECK)
+	mkdir -p $(@D)
+	python3 checks/antenna/strict_deck.py $(ANTENNA_DECK) $@.new
+	mv $@.new $@
+
+# $(call antenna_run,NAME,GDS,TOP_CELL) runs the strict deck on GDS into build/checks/antenna/NAME and
+# writes build/checks/antenna/NAME.txt, failing on any violation or on a rule that did not run.
+antenna_run = mkdir -p $(CHECKS)/antenna/$(1) && rm -f $(CHECKS)/antenna/$(1)/report.lyrdb $(CHECKS)/antenna/$(1).txt && \
+    { klayout -b -r $(abspath $(CHECKS)/antenna/strict.drc) -rd input=$(abspath $(2)) -rd topcell=$(3) \
+    -rd report=$(abspath $(CHECKS)/antenna/$(1)/report.lyrdb) -rd threads=$(ANTENNA_THREADS) \
+    >$(CHECKS)/antenna/$(1)/antenna.log 2>&1 || { tail -n 5 $(CHECKS)/antenna/$(1)/antenna.log; exit 1; }; } && \
+    python3 checks/antenna/antenna_report.py $(1) $(CHECKS)/antenna/$(1)/report.lyrdb $(CHECKS)/antenna/$(1).txt
+
+# Both levels side by side; the top's run takes about half an hour.
+check-antenna: $(CHECKS)/antenna/strict.drc checks/antenna/antenna_report.py
+	$(call require,strict antenna,GDS_arq_slice GDS_arq_top)
+	( $(call antenna_run,arq_slice,$(GDS_arq_slice),arq_slice) ) >$(CHECKS)/antenna/arq_slice.out 2>&1 & slice=$$!; \
+	( $(call antenna_run,arq_top,$(GDS_arq_top),arq_top) ) >$(CHECKS)/antenna/arq_top.out 2>&1 & top=$$!; \
+	status=0; wait $$slice || status=1; wait $$top || status=1; \
+	cat $(CHECKS)/antenna/arq_slice.out $(CHECKS)/antenna/arq_top.out; exit $$status
+
+# The case's inverter input carries 120 um2 of Metal2, and its driver joins it only on Metal3. The
+# kit's deck passes it.
+ANTENNA_CASE := tests/cases/antenna/antenna_case.py
+check-antenna-selftest: $(CHECKS)/antenna/strict.drc checks/antenna/antenna_report.py $(ANTENNA_CASE)
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
+	mkdir -p $(CHECKS)/antenna
+	$(PYTHON_EXE) $(ANTENNA_CASE) $(CHECKS)/antenna/case.gds
+	! ( $(call antenna_run,selftest,$(CHECKS)/antenna/case.gds,antenna_case) )
+	grep -q '^rule Ant.b_Metal2 gates 2 worst ratio 4[0-9][0-9]\.' $(CHECKS)/antenna/selftest.txt
+	grep -q '^ANTENNA FAIL' $(CHECKS)/antenna/selftest.txt
+
 # ALL CHECKS
-checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-targets
+checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-targets check-antenna
 checks-selftest: check-scan-selftest check-four-state-selftest check-rules-selftest check-flat-timing-selftest \
-    check-targets-selftest
+    check-targets-selftest check-antenna-selftest
 
 .PHONY: checks checks-selftest check-scan-slice check-scan-top check-scan-selftest check-four-state \
     check-four-state-selftest check-rules check-rules-selftest check-flat-timing check-flat-timing-selftest \
-    check-targets check-targets-selftest
+    check-targets check-targets-selftest check-antenna check-antenna-selftest
