@@ -3,7 +3,7 @@
 # does not measure. Each check fails when an input is missing, and each has a self-test that shows it
 # failing on a bad input from tests/cases.
 CHECKS := $(BUILD)/checks
-CHECK_CORNERS := slow fast
+CHECK_CORNERS := slow typ fast
 CHECK_MODES := func shift
 CELL_VERILOG := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CELL_PRIMITIVES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -177,6 +177,7 @@ FLAT_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 $(foreach level,$(LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(SCAN_NETLIST_$(level))))
 FLAT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 FLAT_LIBS_slow = $(SLOW_LIB_FILES)
+FLAT_LIBS_typ = $(TYP_LIB_FILES)
 FLAT_LIBS_fast = $(FAST_LIB_FILES)
 
 # $(call flat_judge,REPORT) passes a report with full annotation, no constraint fault and no negative slack.
