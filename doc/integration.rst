@@ -93,6 +93,9 @@ Some properties of the views that the chip team will meet:
 - Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
   rules on the top, each level with the level below as a black box (the
   SRAMs are the kit's). Neither finds a violation. Density was not checked.
+- The project's strict antenna check reads the top's GDS with the slices
+  merged in and counts each layer's metal until the net's driver is joined.
+  It finds no gate over the ratio of 200 (runs/23).
 
 Outline and pins
 ----------------
@@ -377,15 +380,16 @@ Latencies are counted from the block's clock pin.
        ``u_ack_builder.entry_q[16]``, 0.6 ps inside the limit at slow)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
      - 0.251
-     - not run
+     - 0.168
      - 0.122
-     - flat timing of the release layouts (runs/22) (at most 0.30)
+     - flat timing of the release layouts (runs/22; typical in runs/23) (at
+       most 0.30)
    * - ``clk``: largest insertion delay, flat
      - 3.508
-     - not run
+     - 2.248
      - 1.561
-     - flat timing of the release layouts (runs/22), at a register of the
-       top
+     - flat timing of the release layouts (runs/22; typical in runs/23), at a
+       register of the top
    * - ``ring_clk``: mean at the top's own registers
      - 0.970
      - 0.622

@@ -260,3 +260,5 @@ those layouts with their fixes (clock pin access, gate areas on the slice's
 pins, the ACK gates, closing rounds) in
 `clock pin access and top <21-clock-pin-access-and-top.rst>`_.
 The release run of 1.0 is recorded in `release 1.0 <22-release-1.0.rst>`_.
+The strict antenna check and flat timing at the typical corner, run on the
+release layouts, are recorded in `strict antenna <23-strict-antenna.rst>`_.
