@@ -108,5 +108,37 @@ reads 2.080 ns in the slow view, 1.309 ns in the typical view and 0.875 ns in
 the fast view, so no slow delay reaches the fast view that the top's hold
 repair reads.
 
+Clean checkout
+--------------
+
+A fresh clone of commit 42dd941, on a newly set up machine with build/ a
+link to an empty folder, ran ``make release SIGNOFF_CORES=11``: the flow
+from synthesis to GDS and the hand-off views with their readbacks, the whole
+sign-off of the slice and then the top with the release bars, and then
+``make -k checks``. It took 40 minutes; the strict antenna check ran the two
+levels side by side, 6 minutes for the slice and 14 for the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS arq_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS arq_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   (report.json of each level: "release": true)
+   slice figures: setup_slack_ns=0.38385 hold_slack_ns=0.12373 power_mw=11.276 die_area_um2=1.7582e+06
+   top figures:   setup_slack_ns=0.49376 hold_slack_ns=0.074295 power_mw=77.767 die_area_um2=8.1838e+06
+   SCAN SHIFT PASS: 9 chains (each level)
+   FOUR-STATE PASS: 15 controls known in 427 samples
+   rule clock_layers violations 0, padding 0, metal5_tracks 0 (each level)
+   flat timing func: setup +0.361 (slow), +1.717 (typ), +2.489 (fast); hold +0.231, +0.120, +0.052
+   port register skew slow  pass  0.251 ns over 1723 clock pins (0.30 ns), mode func
+   arq_slice strict antenna, 31 of 31 rules run, antenna violations 0, ANTENNA PASS
+   arq_top strict antenna, 31 of 31 rules run, antenna violations 0, ANTENNA PASS
+   make release: rc=0
+
+Every figure that the sign-off records equals the release's in
+runs/signoff.csv, so the flow rebuilds the release layouts from the
+repository alone on another machine. The utilization of 55.4% at placement
+passes the targets script (56% within 4 points) and stays listed in
+signoff/pending against the requirement's 56%.
+
 Not run: a density check, and the strict deck on any layout other than the
 release layouts.

@@ -240,6 +240,28 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,183,800
      - `release 1.0 <22-release-1.0.rst>`_
+   * - 21
+     - 42dd941
+     - slice
+     - release bars, clean checkout on a new machine (``make release``)
+     - +0.384
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,728,800
+     - `strict antenna <23-strict-antenna.rst>`_
+   * - 22
+     - 42dd941
+     - top
+     - release bars, clean checkout on a new machine (``make release``)
+     - +0.494
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 8,183,800
+     - `strict antenna <23-strict-antenna.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -261,4 +283,6 @@ pins, the ACK gates, closing rounds) in
 `clock pin access and top <21-clock-pin-access-and-top.rst>`_.
 The release run of 1.0 is recorded in `release 1.0 <22-release-1.0.rst>`_.
 The strict antenna check and flat timing at the typical corner, run on the
-release layouts, are recorded in `strict antenna <23-strict-antenna.rst>`_.
+release layouts, are recorded in `strict antenna <23-strict-antenna.rst>`_,
+with the clean-checkout run of runs 21 and 22, which rebuilt the release
+layouts on a new machine with the same figures.
