@@ -75,6 +75,19 @@ signoff: all
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Sign-off's DRC with the kit's density rules, on each level's GDS as handed off, without fill; it
+# prints the kit's table of densities. The layouts hold no metal fill, which the chip adds, so the
+# minimum-density rules fail and the target fails with them (doc/integration.rst).
+density: $(GDS_arq_slice) $(GDS_arq_top)
+	status=0; \
+	for level in arq_slice arq_top; do \
+	  signoff run signoff/density/$$level.toml -j $(SIGNOFF_CORES) --only drc --out $(BUILD)/signoff/density_$$level || status=1; \
+	  log=$(BUILD)/signoff/density_$$level/drc/density.log; \
+	  grep -q 'Density % =' $$log || { echo "density: no density table in $$log" >&2; status=1; continue; }; \
+	  sed -n 's/^.*: \([A-Za-z0-9]* *Density % = .*\)$$/'"$$level"' \1/p' $$log; \
+	done; \
+	exit $$status
+
 # The test command of the README: functional checks of both levels, the slice's flow through global
 # placement with its checks and equivalence proof, and the early checks of both levels.
 ci: function-slice function-top ci-layout
@@ -84,5 +97,5 @@ ci: function-slice function-top ci-layout
 all: synth-slice synth-top equivalence-slice equivalence-top place-slice route-slice views-slice gds-slice \
     place-top route-top gds-top handoff
 
-.PHONY: all synth-slice synth-top equivalence-slice equivalence-top place-slice route-slice views-slice gds-slice \
+.PHONY: all density synth-slice synth-top equivalence-slice equivalence-top place-slice route-slice views-slice gds-slice \
     place-top route-top gds-top handoff ci-layout early signoff ci model function-slice function-top release
