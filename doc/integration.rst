@@ -89,10 +89,19 @@ Some properties of the views that the chip team will meet:
   only on a higher layer, so this is the cautious reading for the chip's
   antenna check; the sign-off counts a pin's gate the same way.
 - The layouts hold filler cells but no metal fill. Density fill is left to
-  the chip, whose fill then covers the block's outline too.
+  the chip, whose fill then covers the block's outline too. The sign-off's
+  DRC with the kit's density rules (``make density``, runs/24), on the GDS
+  files with the SRAMs' layout and, at the top, the slices' merged in,
+  fails only minimum rules: global Activ 32.2%, Metal1 26.1%, Metal2 to
+  Metal4 20.2 to 20.9%, Metal5 7.2% and TopMetal2 9.6% at the top (35%, and
+  25% for TopMetal2), and the 800 um windows' 25% on Metal1 to Metal5, whose
+  lowest window at the top is 19.8% on Metal1 and 3.7% on Metal5. No layer
+  and no window is over a maximum, so fill alone brings every layer into
+  range; Metal5 needs the most.
 - Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
   rules on the top, each level with the level below as a black box (the
-  SRAMs are the kit's). Neither finds a violation. Density was not checked.
+  SRAMs are the kit's). Neither finds a violation. The density rules are
+  left out of those runs and stand apart, as above.
 - The project's strict antenna check reads the top's GDS with the slices
   merged in and counts each layer's metal until the net's driver is joined.
   It finds no gate over the ratio of 200 (runs/23).

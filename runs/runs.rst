@@ -262,6 +262,30 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,183,800
      - `strict antenna <23-strict-antenna.rst>`_
+   * - 23
+     - 9b92f97
+     - slice
+     - release bars, checkout of the release flow on another new machine
+       (``make release``), then density rules (``make density``)
+     - +0.384
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 1,728,800
+     - `rebuild and density <24-rebuild-and-density.rst>`_
+   * - 24
+     - 9b92f97
+     - top
+     - release bars, checkout of the release flow on another new machine
+       (``make release``), then density rules (``make density``)
+     - +0.494
+     - 0
+     - +0.074
+     - none
+     - 0
+     - 8,183,800
+     - `rebuild and density <24-rebuild-and-density.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -286,3 +310,7 @@ The strict antenna check and flat timing at the typical corner, run on the
 release layouts, are recorded in `strict antenna <23-strict-antenna.rst>`_,
 with the clean-checkout run of runs 21 and 22, which rebuilt the release
 layouts on a new machine with the same figures.
+
+Runs 23 and 24 rebuilt the release layouts once more with the same figures,
+and ran the kit's density rules on them for the first time, in
+`rebuild and density <24-rebuild-and-density.rst>`_.
