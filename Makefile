@@ -8,6 +8,8 @@ include tools/flow.mk
 -include flow/eco.mk
 -include flow/physical.mk
 -include checks/checks.mk
+-include tools/power.mk
+-include flow/power/power.mk
 
 # SYNTHESIS
 synth-slice: $(BUILD)/arq_slice/1_synth.v $(BUILD)/arq_slice/1_synth.sdc

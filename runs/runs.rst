@@ -314,3 +314,7 @@ layouts on a new machine with the same figures.
 Runs 23 and 24 rebuilt the release layouts once more with the same figures,
 and ran the kit's density rules on them for the first time, in
 `rebuild and density <24-rebuild-and-density.rst>`_.
+
+The power of release 1.0 by group (clock tree, registers, logic, SRAMs), its
+load enables and the power over the workload's line-rate window are measured
+in `power before <25-power-before.rst>`_, ahead of the power work of 1.1.
