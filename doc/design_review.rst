@@ -159,3 +159,63 @@ or layout run that covers it.
        unfinished frame or payload.
      - ``+test=core_reset``
      - passes (bench, e272b02)
+   * - Clock gating of 1.1: thousands of flops move behind gates, so the
+       mean clock arrival of a level moves towards the gated branches
+       (gated fraction at the top from 0.31 to about 0.70). Free port
+       registers then sit further from the mean that the port budgets and
+       the 0.5 ns port register skew count from, and with an unpadded gate
+       and buffer the top's port registers would be 0.34 ns and the slice's
+       0.44 ns off it, over the 0.30 ns transfer budget.
+     - serious
+     - The tree stage reports the mean arrival of all, gated and free port
+       registers at each level and aligns the port registers of both levels
+       with each other and with their level's mean (doc/plan.rst, Clock
+       tree).
+     - sign-off port register skew at both levels; flat port register
+       skew at the slow and fast corners (``make checks``)
+     - open until the 1.1 release run
+   * - The 0.30 ns transfer budget leaves out the derate on clock paths
+       that are not common, and the gated paths lengthen them: 5% of about
+       1.9 ns on each side adds about 0.19 ns.
+     - minor
+     - Setup and hold across the slice boundary are judged by flat timing
+       with the derate on clock and data paths; the 0.30 ns stays a target
+       of the tree.
+     - flat timing at the slow and fast corners (``make checks``)
+     - open until the 1.1 release run
+   * - A clock gate that drives eight flops directly (the ACK builder's
+       entry gates) reaches the 150 ps clock pin slew limit at the typical
+       corner with about 60 um of wire; eight padded flops in two rows need
+       85 to 100 um.
+     - minor
+     - The final ECO splits every clock net whose pins miss 140 ps at the
+       typical corner and puts the buffers beside their registers; the
+       gates stay at eight bits, so the ACK port registers keep their
+       place in the tree.
+     - sign-off clock and electrical checks at the typical corner
+     - open until the 1.1 release run
+   * - A gate's enable made of registers behind the same gate (the
+       reassembler's lookup and queue state in the first plan) stays low
+       once they are all idle, and a register of the group that must load
+       then never does: the frame stalls.
+     - serious
+     - Every load condition of every gated register implies the gate's
+       enable, and the enable is made of registers and inputs outside the
+       gate.
+     - ``+test=workload``, ``+test=saturation``, ``+test=restart``, and the
+       sign-off's mutant check of the bench on the 1.1 RTL
+     - open until the 1.1 release run
+   * - The ``|| !rst_n`` term of a gate's enable acts only at edges at which
+       its flops are still held in reset, and adds a path from the reset
+       tree into each gate's latch.
+     - minor
+     - The new gates of 1.1 take no reset term; the gates of 1.0 keep theirs.
+     - ``+test=core_reset``; the four-state reset check (``make checks``)
+     - open until the 1.1 release run
+   * - The plan's scan chain lengths (eight chains of 370 flops in the top
+       and 360 in each slice, 750 at the top) add up to 15,230 flops
+       against about 16,560 in the design.
+     - minor
+     - The chain lengths are counted again from the 1.1 layouts.
+     - scan shift through every chain (``make checks``)
+     - open until the 1.1 release run

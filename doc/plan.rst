@@ -439,6 +439,156 @@ each such gate above that buffer when its port registers come after the free
 port registers' mean, so that the port registers of both levels meet within
 the 0.30 ns that the transfer budget leaves for skew.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 spent 96% of its 77.8 mW in the clock tree and the registers'
+clock pins (runs/25-power-before.rst), with 3,442 of 7,559 flops of a slice
+and the top behind a gate (the slice 2,045 of 2,999, the top 1,397 of 4,560,
+all in the ACK builder). For 1.1 every register group that has one load
+enable and is not on a port path goes behind an ``arq_clock_gate``. The rules:
+
+- Every load condition of every register behind a gate implies the gate's
+  enable, and the enable is made of registers and inputs that are not behind
+  that gate. Where the enable equals the group's ``if``, the ``if`` is
+  removed.
+- The new gates take no reset term. A flop with an asynchronous reset needs
+  no clock while it is held, and by the first edge at which it can load, the
+  enable is its own load condition again. The gates of 1.0 keep their
+  ``!rst_n`` term.
+- ``SCE`` is ``scan_en`` on every gate, so every gated clock runs during
+  shift. A gate's enable is computed in capture from the shifted-in state.
+- A register read in a cycle in which it did not load keeps its value exactly,
+  since the enable is never narrower than the old load condition. Registers
+  read only in the cycle after a load (``in_beat``, ``record_*``) may hold
+  anything in between.
+- A gate drives 32 to 96 flops, wider groups get one gate per word with a
+  common enable, and a group of a few flops joins a larger one with the same
+  enable or stays free.
+- The SRAM clock pins never hang below a gate.
+
+New gates at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+     - Loads (line rate)
+   * - frame buffer entries, one per 79-bit word and slice
+     - 1,580
+     - 20
+     - ``in_valid && write_pointer == k``
+     - 4.7%
+   * - merger skid register
+     - 80
+     - 1
+     - ``move && !out_load``
+     - 0
+   * - top counters
+     - 80
+     - 1
+     - ``reg_request || events != 0``
+     - under 1%
+   * - node 0 stored response (``clk`` side)
+     - 42
+     - 1
+     - ``request_seen || executing``
+     - 0 (ring accesses only)
+
+New gates and wider groups in the slice (one LPDU per 68 cycles a slice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+   * - slot SRAM read data registers
+     - 128
+     - 4
+     - the reassembler's read in flight (``flight[1]``)
+   * - register interface access, response and configuration registers
+     - 85
+     - 2
+     - ``reg_request`` and the access registers' own load conditions
+   * - reassembler segment state (addresses, lookup, queue)
+     - 77
+     - 1
+     - the load conditions of the group, made of registers outside it
+   * - slot free map and count
+     - 71
+     - 1
+     - ``allocate || verdict_release || reader_release || walk_release``
+   * - pointer SRAM output register
+     - 58
+     - 1
+     - ``lookup[1] || pending[1]``
+   * - ring node stored response (``clk`` side)
+     - 42
+     - 1
+     - ``request_seen || executing``
+   * - W1 control and pointer write registers
+     - 41
+     - 1
+     - ``verdict_valid``
+   * - verdict registers
+     - 35
+     - 1
+     - ``end_now``
+   * - CRC register, ``open``, ``error_seen``
+     - 34
+     - 1
+     - ``in_valid``
+   * - header registers
+     - 32
+     - 1
+     - ``header_now``
+   * - W2 control, pair write addresses, stage beats
+     - 57
+     - existing W2, pair and stage gates
+     - their present enables
+
+Left free, each for its reason:
+
+- Port registers whose gate would move the port register clock arrival: the
+  top's ``in_beat`` (316 flops, loads 22%), ``record_*`` (344, 1.5%), the
+  per-flow good and bad counts on the ACK path (256, 3%), and the slice's
+  LPDU input registers (75, 25%). The top's port registers must stay within
+  0.5 ns of the mean arrival and the port registers of both levels within
+  0.30 ns of each other (see the transfer budget).
+- Registers that load nearly every cycle (the parser's broadcast, the egress
+  output registers), registers that must fall back to 0 on the next edge
+  (their enable would contain their own value), synchronizers and
+  ``ring_clk`` registers.
+
+Clock tree
+~~~~~~~~~~
+
+The 1.0 tree builder ran without sink clustering, so its H-tree buffers of
+the largest kind drove the registers directly: 809 ``buf_16`` carried 98% of
+the slice's tree power and 822 the top's 80%, each leaf driving about five
+clock pins within 60 um. The 1.1 tree clusters the sinks in groups of up to
+8 within 60 um behind ``buf_4`` leaves and builds the levels above them from
+``buf_4`` and ``buf_8``, with a ``buf_8`` at each root, including the root of
+each gated net. The fanout limit of 8 still binds every level. A trial on
+the 1.0 placement halved the clock power estimate of both levels at equal
+setup and hold after repair (runs/26).
+
+Gating moves the mean clock arrival of a level's registers towards the gated
+branches, and the port budgets and the sign-off's port register skew count
+from that mean. The tree stage therefore reports, for each level and corner,
+the mean arrival of all registers, of the gated ones and of the free port
+registers, and aligns the port registers of both levels with each other
+(within 0.30 ns) and with their level's mean (within 0.45 ns). The 0.30 ns
+is a target of the tree: the derate on the clock paths that are not common,
+5% of up to 2 ns on each side at the slow corner, comes on top of it, so
+setup and hold across the slice boundary are judged by flat timing with the
+derate on clock and data paths at the slow and fast corners.
+
 Crossings
 ~~~~~~~~~
 
