@@ -48,25 +48,23 @@ foreach inst [$block getInsts] {
 # Buffers only, so that a tap anywhere on a branch has the clock's polarity. The Liberty's fanout limit
 # of 8 binds the tree as well. Nets above the leaves get the double-spacing rule and stay on Metal4
 # and Metal5 by the layer setting.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_options [list -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 150 -apply_ndr full]
+# Without sink clustering the tree builder drove the registers from its H-tree buffers, of the largest
+# kind in the list: buf_16 leaves of about five clock pins each carried 98% of the slice's clock power.
+# Sinks are clustered in eights within 60 um behind a buf_4, and every level above, the roots of the
+# gated nets included, takes a buf_4 or buf_8. Dummy loads are left out: the tree builder found no
+# layout for them (CTS-0118).
+set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_enable \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -sink_clustering_buffer sg13g2_buf_4 \
+    -distance_between_buffers 150 -apply_ndr full -dont_use_dummy_load]
 
-# A level with hardened blocks takes no dummy loads at the leaves: the tree builder found no layout
-# for them there (CTS-0118).
+# The top's spine is some 60% full and fuller still beside the slices' pins, so repeaters stand twice
+# as far apart and its branches take the buf_8.
 set hardened_blocks [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
 }]
 if {[llength $hardened_blocks]} {
-    lappend tree_options -dont_use_dummy_load
-}
-
-# The top's spine is some 60% full and fuller still beside the slices' pins: a tree of 1,366 buffers of
-# the largest kind did not fit there. Its branches take a buffer of half that size, its leaves a quarter,
-# and repeaters stand twice as far apart.
-if {[llength $hardened_blocks]} {
     lset tree_options [expr {[lsearch -exact $tree_options -distance_between_buffers] + 1}] 300
-    lappend tree_options -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
+    lappend tree_options -tree_buf sg13g2_buf_8
 }
 
 # BLOCKS AND THEIR HALOS
@@ -171,7 +169,9 @@ puts "Clock nets split to the fanout limit: $split_nets"
 # SRAM CLOCK TAPS
 # Each SRAM takes its clock through a buffer of its own at its clock pins, from the branch two levels
 # above the leaf that clocks most of its wrapper registers. It then sees the clock about one buffer
-# and one leaf wire earlier than they do.
+# and one leaf wire earlier than they do. Only leaves on the free tree count: a leaf behind a clock gate
+# would stop the SRAM's clock with its registers'. Where every wrapper register is gated, the free
+# leaf whose driver stands nearest the SRAM's clock pins serves.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -194,21 +194,90 @@ proc load_count {net} {
     return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
 }
 
+proc behind_gate {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [input_net $driver]
+    }
+}
+
+proc nearest_free_leaf {x y} {
+    set best NULL
+    set best_distance 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [behind_gate $net]} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set clocks_register 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match *dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+                set clocks_register 1
+                break
+            }
+        }
+        if {!$clocks_register} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 dict for {sram entry} $sram_clocks {
     lassign $entry clock_net pins
     set wrapper [regsub {\.(u|g)_macro.*$} [$sram getName] {}]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
     set leaf_nets [dict create]
+    set wrapper_registers 0
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [string first "$wrapper." [$inst getName]] == 0} {
-            dict incr leaf_nets [[$clock_pin getNet] getName]
+            incr wrapper_registers
+            if {![behind_gate [$clock_pin getNet]]} {
+                dict incr leaf_nets [[$clock_pin getNet] getName]
+            }
         }
     }
-    if {![dict size $leaf_nets]} {
+    if {!$wrapper_registers} {
         error "no wrapper registers found for [$sram getName]"
     }
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]]
+    if {[dict size $leaf_nets]} {
+        set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]]
+    } else {
+        set leaf [nearest_free_leaf $x $y]
+        if {$leaf eq "NULL"} {
+            error "no free clock leaf for [$sram getName]"
+        }
+    }
 
     # climb two buffers where the branch has room for one more load, else one
     set tap $leaf
@@ -227,16 +296,9 @@ dict for {sram entry} $sram_clocks {
         puts "Warning: [$sram getName] is clocked from its registers' own leaf [$leaf getName]"
     }
 
-    set x 0
-    set y 0
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
     set name "sram_clock_tap_[regsub -all {[^A-Za-z0-9]+} $wrapper _]"
     set buffer [odb::dbInst_create $block $tap_master $name]
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK

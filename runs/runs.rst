@@ -318,3 +318,7 @@ and ran the kit's density rules on them for the first time, in
 The power of release 1.0 by group (clock tree, registers, logic, SRAMs), its
 load enables and the power over the workload's line-rate window are measured
 in `power before <25-power-before.rst>`_, ahead of the power work of 1.1.
+
+The tree stage's sink clustering, which halved the clock power of both
+levels on the 1.0 RTL, is recorded in
+`clock tree clustering <26-clock-tree-clustering.rst>`_.
