@@ -2,6 +2,11 @@ include = "signoff/arq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Block power on the workload at the typical corner, the slices included
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 [files]
 synth = "build/arq_top/1_synth.v"
 def = "build/arq_top/17_eco.def"
