@@ -291,8 +291,9 @@ puts "Slew and load repair: [repair_slew] nets"
 # SRAM EDGE STRIPS
 # Both SRAM layouts carry their buried n-layer and n-well up to their right edge, and the kit's well
 # rules then want 3.2 um of p-well (NBL.c; NBL.d and NW.b1 want less) up to the n-well of the nearest
-# cell, which reaches 0.24 um past the cell's edge. That strip beside each SRAM, and past its corners,
-# is kept free of cells and fill (SRAM EDGE KEEP-OUT below).
+# cell, which reaches 0.24 um past the cell's edge. The floorplan's rows stop that far beside each SRAM
+# and a whole row above and below it, so the strip, past its corners too, holds no cell or fill from
+# placement on; SRAM EDGE KEEP-OUT below checks that it stays so.
 set keep_out [to_dbu 3.44]
 set edge_strips {}
 foreach inst [$block getInsts] {
@@ -736,13 +737,8 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $port_buffers added; [llength $port_skipped] ports have one or do not switch: $port_skipped"
 
 # SRAM EDGE KEEP-OUT
-# A placement blockage keeps each SRAM edge strip free of cells and fill; the cells standing in it move
-# along their rows.
-# The strips are laid out before the clock repairs below, which keep clear of them.
-foreach strip $edge_strips {
-    odb::dbBlockage_create $block {*}$strip
-}
-
+# The strips are laid out before the clock repairs below, which keep clear of them. A cell that stands
+# in one stops the stage.
 proc in_strip {inst} {
     set box [$inst getBBox]
     foreach strip $::edge_strips {
@@ -754,15 +750,16 @@ proc in_strip {inst} {
     return 0
 }
 
-set strip_cells 0
+set strip_cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [in_strip $inst]} {
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $keep_out}] $y
-        incr strip_cells
+        lappend strip_cells [$inst getName]
     }
 }
-puts "SRAM edge keep-out: [llength $edge_strips] strips, $strip_cells cells moved out"
+puts "SRAM edge keep-out: [llength $edge_strips] strips, [llength $strip_cells] cells in them"
+if {[llength $strip_cells]} {
+    error "[llength $strip_cells] cells stand in an SRAM edge strip: [lrange $strip_cells 0 9]"
+}
 
 # PLACE AND ROUTE
 proc extract_again {} {

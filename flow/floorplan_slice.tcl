@@ -142,10 +142,13 @@ foreach {inst x y orient} $placements {
 }
 
 # KEEP-OUTS
-# Rows stop two sites beside and one whole row above or below each SRAM. The placement grid counts a
-# row that an SRAM's edge enters as the SRAM's, and the supply stacks and stitches on the next row's
+# Rows stop 3.44 um beside and one whole row above or below each SRAM. Both SRAM layouts carry their
+# buried n-layer and n-well up to their east edge, and the kit's well rules want 3.2 um of p-well from
+# there to the n-well of the nearest cell (NBL.c), which reaches 0.24 um past the cell's edge; without
+# rows, placement, the clock tree, repair and fill all keep out of that strip. The placement grid counts
+# a row that an SRAM's edge enters as the SRAM's, and the supply stacks and stitches on the next row's
 # rail would otherwise reach into it.
-set halo_x 0.96
+set halo_x 3.44
 set halo_y 3.78
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 

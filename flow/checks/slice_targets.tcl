@@ -61,8 +61,8 @@ verdict "SRAM column" [expr {[llength $column_faults] == 0}] [expr {[llength $co
     [format "channels %.2f, %.2f, %.2f um" $pointer_channel $pair0_channel $pair1_channel]}]
 
 # KEEP-OUTS
-# No row within 0.96 um beside or 3.78 um above or below an SRAM, and once the cells are legal, no cell.
-set halo_x [to_dbu 0.96]
+# No row within 3.44 um beside or 3.78 um above or below an SRAM, and once the cells are legal, no cell.
+set halo_x [to_dbu 3.44]
 set halo_y [to_dbu 3.78]
 set objects [lmap row [$block getRows] {$row getBBox}]
 if {[info exists ::env(CHECK_PLACED)]} {
