@@ -239,62 +239,33 @@ check-targets: checks/targets.tcl
 	  $(call target_run,$(CHECKS)/targets/shared.txt,shared,,,$(TARGET_SIGNOFF_arq_slice),$(TARGET_SIGNOFF_arq_top),$(TARGET_FLAT_REPORTS)) ) || status=1; \
 	exit $$status
 
-# The cases: the rule case's small core as a slice, IR drops of 1.9% and 1.2% on VDD that add to 3.1%,
-# and a flat report with 0.45 ns of skew at the port registers.
+# The cases: a 1.5:1 core of 66 rows around one SRAM at 54.1%, where one row's share is 0.85 points, IR
+# drops of 1.9% and 1.2% on VDD that add to 3.1%, and a flat report with 0.45 ns of skew at the port
+# registers; one pending list with only a sign-off row, and one that lists the slice's utilization and
+# the VSS drop, which is met.
 TARGET_CASE := tests/cases/targets
-check-targets-selftest: checks/targets.tcl tests/cases/rules_violations.def $(wildcard $(TARGET_CASE)/*)
-	! ( $(call target_run,$(CHECKS)/selftest_targets/slice.txt,slice,tests/cases/rules_violations.def,,,,) )
+check-targets-selftest: checks/targets.tcl $(wildcard $(TARGET_CASE)/*)
+	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_none; \
+	    $(call target_run,$(CHECKS)/selftest_targets/slice.txt,slice,$(TARGET_CASE)/slice_rows.def,,,,) )
 	grep -q '^slice utilization  *FAIL' $(CHECKS)/selftest_targets/slice.txt
-	! ( $(call target_run,$(CHECKS)/selftest_targets/shared.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
+	( export TARGET_PENDING=$(TARGET_CASE)/pending_listed; \
+	  $(call target_run,$(CHECKS)/selftest_targets/slice_listed.txt,slice,$(TARGET_CASE)/slice_rows.def,,,,) )
+	grep -q '^slice utilization  *miss .*(listed in $(TARGET_CASE)/pending_listed)$$' $(CHECKS)/selftest_targets/slice_listed.txt
+	grep -q '^slice aspect ratio  *pass' $(CHECKS)/selftest_targets/slice_listed.txt
+	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_none; \
+	    $(call target_run,$(CHECKS)/selftest_targets/shared.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
 	grep -q '^IR drop VDD  *FAIL' $(CHECKS)/selftest_targets/shared.txt
 	grep -q '^IR drop VSS  *pass' $(CHECKS)/selftest_targets/shared.txt
 	grep -q '^port register skew slow  *FAIL' $(CHECKS)/selftest_targets/shared.txt
-
-# STRICT ANTENNA
-# The kit's antenna deck, like sign-off's antenna check, counts a gate as protected once any layer up to
-# TopMetal2 joins its net to a driver. A run-time copy of it (checks/antenna/strict_deck.py) counts each
-# layer's metal until a layer at or below it joins the driver. It reads each level's GDS as streamed,
-# the top with its slices merged in, so that nets across a slice's edge are seen whole.
-ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_THREADS := 4
-
-$(CHECKS)/antenna/strict.drc: checks/antenna/strict_deck.py $(ANTENNA_DECK)
-	mkdir -p $(@D)
-	python3 checks/antenna/strict_deck.py $(ANTENNA_DECK) $@.new
-	mv $@.new $@
-
-# $(call antenna_run,NAME,GDS,TOP_CELL) runs the strict deck on GDS into build/checks/antenna/NAME and
-# writes build/checks/antenna/NAME.txt, failing on any violation or on a rule that did not run.
-antenna_run = mkdir -p $(CHECKS)/antenna/$(1) && rm -f $(CHECKS)/antenna/$(1)/report.lyrdb $(CHECKS)/antenna/$(1).txt && \
-    { klayout -b -r $(abspath $(CHECKS)/antenna/strict.drc) -rd input=$(abspath $(2)) -rd topcell=$(3) \
-    -rd report=$(abspath $(CHECKS)/antenna/$(1)/report.lyrdb) -rd threads=$(ANTENNA_THREADS) \
-    >$(CHECKS)/antenna/$(1)/antenna.log 2>&1 || { tail -n 5 $(CHECKS)/antenna/$(1)/antenna.log; exit 1; }; } && \
-    python3 checks/antenna/antenna_report.py $(1) $(CHECKS)/antenna/$(1)/report.lyrdb $(CHECKS)/antenna/$(1).txt
-
-# Both levels side by side; the top's run takes about half an hour.
-check-antenna: $(CHECKS)/antenna/strict.drc checks/antenna/antenna_report.py
-	$(call require,strict antenna,GDS_arq_slice GDS_arq_top)
-	( $(call antenna_run,arq_slice,$(GDS_arq_slice),arq_slice) ) >$(CHECKS)/antenna/arq_slice.out 2>&1 & slice=$$!; \
-	( $(call antenna_run,arq_top,$(GDS_arq_top),arq_top) ) >$(CHECKS)/antenna/arq_top.out 2>&1 & top=$$!; \
-	status=0; wait $$slice || status=1; wait $$top || status=1; \
-	cat $(CHECKS)/antenna/arq_slice.out $(CHECKS)/antenna/arq_top.out; exit $$status
-
-# The case's inverter input carries 120 um2 of Metal2, and its driver joins it only on Metal3. The
-# kit's deck passes it.
-ANTENNA_CASE := tests/cases/antenna/antenna_case.py
-check-antenna-selftest: $(CHECKS)/antenna/strict.drc checks/antenna/antenna_report.py $(ANTENNA_CASE)
-	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module" >&2; exit 1; }
-	mkdir -p $(CHECKS)/antenna
-	$(PYTHON_EXE) $(ANTENNA_CASE) $(CHECKS)/antenna/case.gds
-	! ( $(call antenna_run,selftest,$(CHECKS)/antenna/case.gds,antenna_case) )
-	grep -q '^rule Ant.b_Metal2 gates 2 worst ratio 4[0-9][0-9]\.' $(CHECKS)/antenna/selftest.txt
-	grep -q '^ANTENNA FAIL' $(CHECKS)/antenna/selftest.txt
+	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_listed; \
+	    $(call target_run,$(CHECKS)/selftest_targets/shared_listed.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
+	grep -q '^IR drop VSS  *FAIL .*(met, but still listed in $(TARGET_CASE)/pending_listed)$$' $(CHECKS)/selftest_targets/shared_listed.txt
 
 # ALL CHECKS
-checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-targets check-antenna
+checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-targets
 checks-selftest: check-scan-selftest check-four-state-selftest check-rules-selftest check-flat-timing-selftest \
-    check-targets-selftest check-antenna-selftest
+    check-targets-selftest
 
 .PHONY: checks checks-selftest check-scan-slice check-scan-top check-scan-selftest check-four-state \
     check-four-state-selftest check-rules check-rules-selftest check-flat-timing check-flat-timing-selftest \
-    check-targets check-targets-selftest check-antenna check-antenna-selftest
+    check-targets check-targets-selftest

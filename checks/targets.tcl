@@ -2,12 +2,38 @@ package require json
 set step $::env(TARGET_STEP)
 set report [open $::env(TARGET_REPORT) w]
 set failures 0
+set listed_misses 0
+
+# PENDING TARGETS
+# A miss that signoff/pending lists under the target's name, with underscores for spaces, is reported as
+# a listed miss and does not fail the step. A listed target that is met fails, since its row must go.
+set pending_path [expr {[info exists ::env(TARGET_PENDING)] ? $::env(TARGET_PENDING) : "signoff/pending"}]
+set pending [dict create]
+set file [open $pending_path]
+foreach line [split [read $file] \n] {
+    if {[regexp {^([^\s:#]+)\s+\S} $line -> key]} {
+        dict set pending $key 1
+    }
+}
+close $file
 
 proc judge {name passed text} {
-    puts $::report [format "%-24s %s  %s" $name [expr {$passed ? "pass" : "FAIL"}] $text]
-    if {!$passed} {
+    set listed [dict exists $::pending [string map {" " _} $name]]
+    if {$passed && !$listed} {
+        set status pass
+    } elseif {$passed} {
+        set status FAIL
+        append text " (met, but still listed in $::pending_path)"
+        incr ::failures
+    } elseif {$listed} {
+        set status miss
+        append text " (listed in $::pending_path)"
+        incr ::listed_misses
+    } else {
+        set status FAIL
         incr ::failures
     }
+    puts $::report [format "%-24s %s  %s" $name $status $text]
 }
 
 proc microns {dbu} {
@@ -23,7 +49,8 @@ if {$step in {slice top}} {
 
 # SLICE UTILIZATION AND SHAPE
 # Standard cells and SRAMs over the core, without fill, decap, tap or antenna cells, on the placed slice
-# before the clock tree, where the floorplan sizes it.
+# before the clock tree, where the floorplan sizes it. The outline comes in whole rows, so 56% is met
+# within one row's share of it.
 if {$step eq "slice"} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -39,8 +66,15 @@ if {$step eq "slice"} {
     set core_height [microns [$core dy]]
     set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
     set ratio [expr {$core_width / $core_height}]
-    judge "slice utilization" [expr {abs($utilization - 56.0) <= 4.0}] \
-        [format "%.1f%% of a %.2f x %.2f um core (56%% within 4 points), %s" $utilization $core_width $core_height $::env(TARGET_DEF)]
+    set rows [$block getRows]
+    if {![llength $rows]} {
+        error "$::env(TARGET_DEF) has no rows"
+    }
+    set row_count [expr {round($core_height / [microns [[[lindex $rows 0] getSite] getHeight]])}]
+    set row_share [expr {56.0 / $row_count}]
+    judge "slice utilization" [expr {abs($utilization - 56.0) <= $row_share}] \
+        [format "%.2f%% of a %.2f x %.2f um core of %d rows (56%% within one row's share, %.2f points), %s" \
+        $utilization $core_width $core_height $row_count $row_share $::env(TARGET_DEF)]
     judge "slice aspect ratio" [expr {abs($ratio - 1.5) <= 0.02}] [format "%.3f:1 (1.5:1 within 0.02)" $ratio]
 }
 
@@ -143,10 +177,13 @@ if {$step eq "shared"} {
     }
 }
 
+if {$listed_misses} {
+    puts $report "targets missed and listed in $pending_path: $listed_misses"
+}
 close $report
 set file [open $::env(TARGET_REPORT)]
 puts -nonewline [read $file]
 close $file
 if {$failures} {
-    error "$failures targets missed"
+    error "$failures targets failed"
 }
