@@ -2,6 +2,7 @@
 module arq_merger (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // FRAME STREAMS FROM THE SLICES
     input  wire [3:0]   frame_valid,
@@ -40,6 +41,7 @@ module arq_merger (
             arq_top_frame_buffer u_buffer (
                 .clk             (clk),
                 .rst_n           (rst_n),
+                .scan_en         (scan_en),
                 .frame_valid     (frame_valid[s]),
                 .frame_ready     (frame_ready[s]),
                 .frame_data      (frame_data[64*s +: 64]),
@@ -136,10 +138,19 @@ module arq_merger (
         if (out_load && (skid_valid || move)) begin
             out_payload <= out_next[71:0];
         end
+    end
 
-        if (!out_load && move) begin
-            skid_beat <= egress_beat;
-        end
+    wire         skid_clk;
+
+    arq_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (!out_load && move),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_beat <= egress_beat;
     end
 
     assign egress_tvalid = out_valid;

@@ -2,6 +2,7 @@
 module arq_top_frame_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // FRAME STREAM FROM THE SLICE
     input  wire        frame_valid,
@@ -45,7 +46,6 @@ module arq_top_frame_buffer (
     end
 
     // ENTRIES
-    reg  [78:0] entry [0:ENTRIES-1];
     reg  [2:0]  write_pointer;
     reg  [2:0]  read_pointer;
     reg  [3:0]  count;
@@ -54,12 +54,6 @@ module arq_top_frame_buffer (
 
     wire [3:0]  count_next = count + {3'd0, in_valid} - {3'd0, pop};
     wire [3:0]  reserved = count_next + {3'd0, ready} + {3'd0, granted[0]} + {3'd0, granted[1]};
-
-    always @(posedge clk) begin
-        if (in_valid) begin
-            entry[write_pointer] <= in_beat;
-        end
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -83,8 +77,33 @@ module arq_top_frame_buffer (
         end
     end
 
+    wire [78:0] entry_beat [0:ENTRIES-1];
+
+    genvar k;
+    generate
+        for (k = 0; k < ENTRIES; k = k + 1) begin : g_entry
+            localparam [2:0] INDEX = k;
+
+            wire        entry_clk;
+            reg  [78:0] beat_q;
+
+            arq_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (in_valid && (write_pointer == INDEX)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                beat_q <= in_beat;
+            end
+
+            assign entry_beat[k] = beat_q;
+        end
+    endgenerate
+
     assign frame_ready = ready;
     assign head_valid = (count != 4'd0);
-    assign head_beat = read_pointer[2] ? entry[4] : entry[{1'b0, read_pointer[1:0]}];  // pointer stops at four
+    assign head_beat = read_pointer[2] ? entry_beat[4] : entry_beat[{1'b0, read_pointer[1:0]}];  // pointer stops at four
 
 endmodule

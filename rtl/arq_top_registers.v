@@ -2,6 +2,7 @@
 module arq_top_registers (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // ACCESS FROM THE RING NODE
     input  wire        reg_request,
@@ -38,13 +39,23 @@ module arq_top_registers (
     endgenerate
 
     // COUNTERS
-    // A clearing write and an event in one cycle leave the count at 1.
+    // A clearing write and an event in one cycle leave the count at 1. The gate stays open while the
+    // reset is held, so that a simulation whose reset never falls still clocks the reset value in.
+    wire        count_clk;
+
+    arq_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (reg_request || (events != {COUNTERS{1'b0}}) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
     generate
         for (c = 1; c <= COUNTERS; c = c + 1) begin : g_counter
             reg  [15:0] count;
             wire        clear = reg_request && reg_write && address_select[c];
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 16'd0;
                 end else if (clear) begin
