@@ -3,6 +3,7 @@ module arq_pointer_sram #(
     parameter FLOWS = 4
 ) (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        write_enable,
     input  wire [5:0]  write_row,
     input  wire [2:0]  write_flow,
@@ -10,6 +11,7 @@ module arq_pointer_sram #(
     input  wire        read_enable,
     input  wire [5:0]  read_row,
     input  wire [2:0]  read_flow,
+    input  wire        read_load,          // read row at the macros' pins
     output wire [15:0] read_field
 );
 
@@ -22,6 +24,16 @@ module arq_pointer_sram #(
     reg  [2:0]  read_flow_q1;
     reg  [2:0]  read_flow_q2;
     wire [16*4*MACROS-1:0] row_data;
+
+    // the macros keep the free clock
+    wire        read_clk;
+
+    arq_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_load),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
 
     genvar m;
     generate
@@ -56,7 +68,7 @@ module arq_pointer_sram #(
             );
 
             // straight into a register at the pins
-            always @(posedge clk) begin
+            always @(posedge read_clk) begin
                 dout_q <= macro_dout;
             end
 
@@ -67,6 +79,9 @@ module arq_pointer_sram #(
     // field select follows the row through the macro and its register
     always @(posedge clk) begin
         read_flow_q1 <= read_flow;
+    end
+
+    always @(posedge read_clk) begin
         read_flow_q2 <= read_flow_q1;
     end
 

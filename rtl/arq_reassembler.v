@@ -28,6 +28,7 @@ module arq_reassembler #(
     output reg  [5:0]           pointer_read_row,
     output reg  [2:0]           pointer_read_flow,
     input  wire [13:0]          pointer_field,
+    output wire                 pointer_load,       // the looked-up row is at the macro's pins
 
     // SLOT STORE READ
     output reg                  pair0_read,
@@ -36,6 +37,7 @@ module arq_reassembler #(
     output reg                  pair1_read,
     output reg  [8:0]           pair1_address,
     input  wire [63:0]          pair1_data,
+    output wire                 pair_load,          // the block words are at the macros' pins
     output wire                 release_valid,
     output wire [5:0]           release_slot,
 
@@ -122,27 +124,37 @@ module arq_reassembler #(
     // The count of the taken flow drops a cycle after the grant. A check in that cycle sees one row
     // more than there is, which only narrows its window, and no second grant can come so soon.
     reg         taking;
+    wire        segment_clk;
 
     assign take_valid = taking;
     assign take_flow = lookup_flow;
 
+    // the last flow stays on the free clock, since the grant that opens the segment gate reads it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_flow <= 3'd0;
             taking <= 1'b0;
             pointer_read <= 1'b0;
-            pointer_read_row <= 6'd0;
-            pointer_read_flow <= 3'd0;
         end else begin
             taking <= grant;
             pointer_read <= walk_request || grant;
+            if (grant) begin
+                last_flow <= choice;
+            end
+        end
+    end
+
+    always @(posedge segment_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pointer_read_row <= 6'd0;
+            pointer_read_flow <= 3'd0;
+        end else begin
             if (walk_request) begin
                 pointer_read_row <= walk_row;
                 pointer_read_flow <= walk_flow;
             end else if (grant) begin
                 pointer_read_row <= chosen_start - chosen_count;
                 pointer_read_flow <= choice;
-                last_flow <= choice;
             end
         end
     end
@@ -159,38 +171,54 @@ module arq_reassembler #(
     wire        issue = reading && (({1'b0, entry_count} + {1'b0, in_flight}) < ENTRIES);
     wire        last_read = (read_index == 3'd7);
 
+    // SEGMENT STATE GATE
+    // The load conditions of the addresses, the lookup result, the read position and the queue
+    // entries, all made of registers outside the gate.
+    arq_clock_gate u_segment_gate (
+        .clk       (clk),
+        .enable    (walk_request || grant || lookup[2] || read_start || issue),
+        .scan_en   (scan_en),
+        .gated_clk (segment_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lookup <= 3'd0;
             lookup_ready <= 1'b0;
-            lookup_flow <= 3'd0;
-            ready_slot <= 6'd0;
-            ready_boundary <= 8'd0;
         end else begin
             lookup <= {lookup[1:0], grant};
-            if (grant) begin
-                lookup_flow <= choice;
-            end
             if (lookup[2]) begin
                 lookup_ready <= 1'b1;
-                ready_slot <= pointer_field[5:0];
-                ready_boundary <= pointer_field[13:6];
             end else if (read_start) begin
                 lookup_ready <= 1'b0;
             end
         end
     end
 
+    always @(posedge segment_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_flow <= 3'd0;
+            ready_slot <= 6'd0;
+            ready_boundary <= 8'd0;
+        end else begin
+            if (grant) begin
+                lookup_flow <= choice;
+            end
+            if (lookup[2]) begin
+                ready_slot <= pointer_field[5:0];
+                ready_boundary <= pointer_field[13:6];
+            end
+        end
+    end
+
+    assign pointer_load = lookup[1];
+
     // Both pairs are read at once: beat 2j of the block from pair 1 and beat 2j + 1 from pair 0.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reading <= 1'b0;
-            read_index <= 3'd0;
-            read_slot <= 6'd0;
             pair0_read <= 1'b0;
-            pair0_address <= 9'd0;
             pair1_read <= 1'b0;
-            pair1_address <= 9'd0;
             flight <= 3'd0;
         end else begin
             flight <= {flight[1:0], issue};
@@ -198,16 +226,31 @@ module arq_reassembler #(
             pair1_read <= issue;
             if (read_start) begin
                 reading <= 1'b1;
+            end else if (issue) begin
+                reading <= !last_read;
+            end
+        end
+    end
+
+    always @(posedge segment_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 3'd0;
+            read_slot <= 6'd0;
+            pair0_address <= 9'd0;
+            pair1_address <= 9'd0;
+        end else begin
+            if (read_start) begin
                 read_index <= 3'd0;
                 read_slot <= ready_slot;
             end else if (issue) begin
-                reading <= !last_read;
                 read_index <= read_index + 3'd1;
                 pair0_address <= {read_slot, read_index + 3'd1};
                 pair1_address <= {read_slot, read_index};
             end
         end
     end
+
+    assign pair_load = flight[1];
 
     // the slot is free once its last read is placed
     assign release_valid = issue && last_read;
@@ -223,15 +266,21 @@ module arq_reassembler #(
         if (!rst_n) begin
             queue_count <= 2'd0;
             queue_head <= 1'b0;
-            queue_flow[0] <= 3'd0;
-            queue_flow[1] <= 3'd0;
-            queue_boundary[0] <= 8'd0;
-            queue_boundary[1] <= 8'd0;
         end else begin
             queue_count <= queue_count + {1'b0, read_start} - {1'b0, segment_done};
             if (segment_done) begin
                 queue_head <= !queue_head;
             end
+        end
+    end
+
+    always @(posedge segment_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_flow[0] <= 3'd0;
+            queue_flow[1] <= 3'd0;
+            queue_boundary[0] <= 8'd0;
+            queue_boundary[1] <= 8'd0;
+        end else begin
             if (read_start) begin
                 queue_flow[queue_head ^ queue_count[0]] <= lookup_flow;
                 queue_boundary[queue_head ^ queue_count[0]] <= ready_boundary;

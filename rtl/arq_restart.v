@@ -20,6 +20,7 @@ module arq_restart #(
     input  wire                 pointer_write_next,
     output wire                 walk_request,
     output wire [5:0]           walk_row,
+    output wire                 walk_load,          // a walked row is at the macro's pins
     input  wire [5:0]           pointer_slot,
 
     // WALK STATE
@@ -82,6 +83,7 @@ module arq_restart #(
     assign walk_row = start + position;
     assign walk_busy = (phase != IDLE);
     assign walk_hold = walking;
+    assign walk_load = pending[1];
     assign release_valid = pending[2];
     assign release_slot = pointer_slot;
     assign abort_request = (phase == ABORT);

@@ -5,6 +5,7 @@ module arq_ring_node (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire [7:0]  ring_in_data,
     input  wire        ring_in_frame,
     output wire [7:0]  ring_out_data,
@@ -277,8 +278,18 @@ module arq_ring_node (
         end
     end
 
-    // The ring side reads these while the acknowledge is high, so no reset may change them.
-    always @(posedge clk) begin
+    // The ring side reads these while the acknowledge is high, so no reset may change them. The
+    // gate takes no ring-side register, so no unsynchronized signal reaches its latch.
+    wire        response_clk;
+
+    arq_clock_gate u_response_gate (
+        .clk       (clk),
+        .enable    (request_seen || executing),
+        .scan_en   (scan_en),
+        .gated_clk (response_clk)
+    );
+
+    always @(posedge response_clk) begin
         if (access_start && tag_hit) begin
             response_status <= 2'd0;
         end else if (access_end) begin

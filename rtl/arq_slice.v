@@ -85,6 +85,7 @@ module arq_slice (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .ring_in_data   (ring_in_data),
         .ring_in_frame  (ring_in_frame),
         .ring_out_data  (ring_out_data),
@@ -119,6 +120,7 @@ module arq_slice (
     wire                          walk_hold;
     wire                          walk_request;
     wire [5:0]                    walk_row;
+    wire                          walk_load;
     wire                          walk_release;
     wire [5:0]                    walk_slot;
     wire                          abort_request;
@@ -168,6 +170,7 @@ module arq_slice (
     wire [5:0]                    pointer_read_row;
     wire [2:0]                    pointer_read_flow;
     wire [15:0]                   pointer_read_field;
+    wire                          lookup_load;
 
     wire                          store_write [0:1];
     wire [8:0]                    store_write_address [0:1];
@@ -175,6 +178,7 @@ module arq_slice (
     wire                          store_read [0:1];
     wire [8:0]                    store_read_address [0:1];
     wire [63:0]                   store_read_data [0:1];
+    wire                          pair_load;
 
     // REGISTERS
     arq_slice_registers #(
@@ -320,6 +324,7 @@ module arq_slice (
     arq_slice_slots u_slots (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .allocate        (allocate),
         .allocate_slot   (check_slot),
         .verdict_release (verdict_release),
@@ -344,11 +349,13 @@ module arq_slice (
 
             arq_slot_sram u_slot_sram (
                 .clk           (clk),
+                .scan_en       (scan_en),
                 .write_enable  (store_write[PAIR]),
                 .write_address (store_write_address[PAIR]),
                 .write_data    (store_write_data[PAIR][32*HALF +: 32]),
                 .read_enable   (store_read[PAIR]),
                 .read_address  (store_read_address[PAIR]),
+                .read_load     (pair_load),
                 .read_data     (read_word)
             );
 
@@ -361,6 +368,7 @@ module arq_slice (
         .FLOWS (FLOWS_PER_SLICE)
     ) u_pointer_sram (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_enable (pointer_write),
         .write_row    (pointer_write_row),
         .write_flow   (pointer_write_flow),
@@ -368,6 +376,7 @@ module arq_slice (
         .read_enable  (pointer_read),
         .read_row     (pointer_read_row),
         .read_flow    (pointer_read_flow),
+        .read_load    (lookup_load || walk_load),
         .read_field   (pointer_read_field)
     );
 
@@ -395,12 +404,14 @@ module arq_slice (
         .pointer_read_row   (pointer_read_row),
         .pointer_read_flow  (pointer_read_flow),
         .pointer_field      (pointer_read_field[13:0]),
+        .pointer_load       (lookup_load),
         .pair0_read         (store_read[0]),
         .pair0_address      (store_read_address[0]),
         .pair0_data         (store_read_data[0]),
         .pair1_read         (store_read[1]),
         .pair1_address      (store_read_address[1]),
         .pair1_data         (store_read_data[1]),
+        .pair_load          (pair_load),
         .release_valid      (reader_release),
         .release_slot       (reader_slot),
         .discard_valid      (discard_valid),
@@ -433,6 +444,7 @@ module arq_slice (
         .pointer_write_next (verdict_valid),
         .walk_request       (walk_request),
         .walk_row           (walk_row),
+        .walk_load          (walk_load),
         .pointer_slot       (pointer_read_field[5:0]),
         .walk_busy          (walk_busy),
         .walk_flow          (walk_flow),

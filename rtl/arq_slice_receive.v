@@ -106,7 +106,18 @@ module arq_slice_receive #(
         .crc_out (crc_next)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    // The beat gate also runs during reset. Simulation models of its registers act on the reset's
+    // falling edge, and a reset held low from power-up has none.
+    wire        beat_clk;
+
+    arq_clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (in_valid || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+    );
+
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             crc_q <= 32'hFFFF_FFFF;
         end else if (end_now) begin
@@ -128,8 +139,16 @@ module arq_slice_receive #(
     reg         header_padding;
     reg         open;
     reg         error_seen;
+    wire        header_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    arq_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (header_now),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             header_flow <= 3'd0;
             header_select <= {FLOWS{1'b0}};
@@ -137,21 +156,32 @@ module arq_slice_receive #(
             header_offset <= 7'd0;
             header_padding <= 1'b0;
             header_malformed <= 1'b0;
+        end else begin
+            header_flow <= in_flow;
+            header_select <= in_select;
+            header_ssn <= in_data[31:16];
+            header_offset <= offset;
+            header_padding <= padding;
+            header_malformed <= malformed;
+        end
+    end
+
+    // a restart also marks the header, so it stays on the free clock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             header_killed <= 1'b0;
+        end else begin
+            header_killed <= killed_next;
+        end
+    end
+
+    always @(posedge beat_clk or negedge rst_n) begin
+        if (!rst_n) begin
             open <= 1'b0;
             error_seen <= 1'b0;
         end else begin
-            if (header_now) begin
-                header_flow <= in_flow;
-                header_select <= in_select;
-                header_ssn <= in_data[31:16];
-                header_offset <= offset;
-                header_padding <= padding;
-                header_malformed <= malformed;
-            end
-            header_killed <= killed_next;
             open <= (header_now || open) && !end_now;
-            error_seen <= (header_now ? 1'b0 : error_seen) || (in_valid && in_error);
+            error_seen <= (header_now ? 1'b0 : error_seen) || in_error;
         end
     end
 
@@ -181,9 +211,25 @@ module arq_slice_receive #(
     wire        complete = (in_beat == 5'd16) && crc_match;
     wire        bad = in_abort || error_now || !header_seen || (!header_now && header_malformed) || !complete;
 
+    wire        verdict_clk;
+
+    arq_clock_gate u_verdict_gate (
+        .clk       (clk),
+        .enable    (end_now),
+        .scan_en   (scan_en),
+        .gated_clk (verdict_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             verdict_valid <= 1'b0;
+        end else begin
+            verdict_valid <= end_now;
+        end
+    end
+
+    always @(posedge verdict_clk or negedge rst_n) begin
+        if (!rst_n) begin
             verdict_flow <= 3'd0;
             verdict_bad <= 1'b0;
             verdict_take <= 1'b0;
@@ -195,43 +241,31 @@ module arq_slice_receive #(
             verdict_row <= 6'd0;
             verdict_boundary <= 8'd0;
         end else begin
-            verdict_valid <= end_now;
-            if (end_now) begin
-                verdict_flow <= in_flow;
-                verdict_bad <= bad;
-                verdict_take <= !header_now && checked && check_take;
-                verdict_slot <= check_slot;
-                verdict_class <= check_class;
-                verdict_distance <= check_distance;
-                verdict_killed <= killed_next;
-                verdict_frame_end <= in_frame_end;
-                verdict_row <= header_ssn[5:0];
-                verdict_boundary <= {header_padding, header_offset};
-            end
+            verdict_flow <= in_flow;
+            verdict_bad <= bad;
+            verdict_take <= !header_now && checked && check_take;
+            verdict_slot <= check_slot;
+            verdict_class <= check_class;
+            verdict_distance <= check_distance;
+            verdict_killed <= killed_next;
+            verdict_frame_end <= in_frame_end;
+            verdict_row <= header_ssn[5:0];
+            verdict_boundary <= {header_padding, header_offset};
         end
     end
 
     // DELAY LINE
     // Beats wait here until the check has chosen their slot.
     reg  [STAGES-1:0] stage_valid;
-    reg  [3:0]        stage_beat [0:STAGES-1];
+    wire [3:0]        stage_beat [0:STAGES-1];
     wire [63:0]       stage_data [0:STAGES-1];
     wire [STAGES-1:0] stage_load = {stage_valid[STAGES-2:0], stored_now};
-
-    integer s;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= {STAGES{1'b0}};
-            for (s = 0; s < STAGES; s = s + 1) begin
-                stage_beat[s] <= 4'd0;
-            end
         end else begin
             stage_valid <= stage_load;
-            stage_beat[0] <= in_beat[3:0];
-            for (s = 1; s < STAGES; s = s + 1) begin
-                stage_beat[s] <= stage_beat[s-1];
-            end
         end
     end
 
@@ -239,6 +273,7 @@ module arq_slice_receive #(
     generate
         for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
             wire        stage_clk;
+            reg  [3:0]  beat_q;
             reg  [63:0] data_q;
 
             arq_clock_gate u_gate (
@@ -249,15 +284,32 @@ module arq_slice_receive #(
             );
 
             if (stage == 0) begin : g_first
+                always @(posedge stage_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        beat_q <= 4'd0;
+                    end else begin
+                        beat_q <= in_beat[3:0];
+                    end
+                end
+
                 always @(posedge stage_clk) begin
                     data_q <= in_data;
                 end
             end else begin : g_next
+                always @(posedge stage_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        beat_q <= 4'd0;
+                    end else begin
+                        beat_q <= stage_beat[stage-1];
+                    end
+                end
+
                 always @(posedge stage_clk) begin
                     data_q <= stage_data[stage-1];
                 end
             end
 
+            assign stage_beat[stage] = beat_q;
             assign stage_data[stage] = data_q;
         end
     endgenerate
@@ -275,18 +327,10 @@ module arq_slice_receive #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair0_write <= 1'b0;
-            pair0_address <= 9'd0;
             pair1_write <= 1'b0;
-            pair1_address <= 9'd0;
         end else begin
             pair0_write <= pair0_now;
             pair1_write <= pair1_now;
-            if (pair0_now) begin
-                pair0_address <= {check_slot, write_beat[3:1]};
-            end
-            if (pair1_now) begin
-                pair1_address <= {check_slot, write_beat[3:1]};
-            end
         end
     end
 
@@ -306,6 +350,22 @@ module arq_slice_receive #(
         .scan_en   (scan_en),
         .gated_clk (pair1_clk)
     );
+
+    always @(posedge pair0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair0_address <= 9'd0;
+        end else begin
+            pair0_address <= {check_slot, write_beat[3:1]};
+        end
+    end
+
+    always @(posedge pair1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair1_address <= 9'd0;
+        end else begin
+            pair1_address <= {check_slot, write_beat[3:1]};
+        end
+    end
 
     always @(posedge pair0_clk) begin
         pair0_data <= stage_data[STAGES-1];

@@ -36,8 +36,9 @@ module arq_slice_registers #(
     output reg  [15:0]          restart_start
 );
 
-    // Gated clocks of registers with a reset also run during reset. Simulation models of such
-    // registers act on the reset's falling edge, and a reset held low from power-up has none.
+    // The counter gates also run during reset. Simulation models of their registers act on the
+    // reset's falling edge, and a reset held low from power-up has none. The access and response
+    // registers are read only after a load, so their gates need no reset term.
 
     localparam [31:0] IDENTITY = 32'h534C_0000 + FLOWS;
     localparam [7:0]  FLOW_BASE = 8'h10;
@@ -57,19 +58,32 @@ module arq_slice_registers #(
     reg  [7:0]  access_address;
     reg  [18:0] access_data;
 
+    wire        access_clk;
+
+    arq_clock_gate u_access_gate (
+        .clk       (clk),
+        .enable    (reg_request),
+        .scan_en   (scan_en),
+        .gated_clk (access_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_valid <= 1'b0;
+        end else begin
+            access_valid <= reg_request;
+        end
+    end
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_address <= 8'd0;
             access_data <= 19'd0;
         end else begin
-            access_valid <= reg_request;
-            if (reg_request) begin
-                access_write <= reg_write;
-                access_address <= reg_address;
-                access_data <= reg_write_data;
-            end
+            access_write <= reg_write;
+            access_address <= reg_address;
+            access_data <= reg_write_data;
         end
     end
 
@@ -186,22 +200,37 @@ module arq_slice_registers #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_done <= 1'b0;
-            reg_status <= DONE;
-            reg_read_data <= 32'd0;
             flow_enable <= {FLOWS{1'b1}};
             restart_exec <= 1'b0;
-            restart_flow <= 3'd0;
-            restart_start <= 16'd0;
         end else begin
             reg_done <= access_valid;
             restart_exec <= restart_go;
-            if (access_valid) begin
-                reg_status <= status;
-                reg_read_data <= (access_write || (status != DONE)) ? 32'd0 : read_value;
-            end
             if (writing && is_enable) begin
                 flow_enable <= access_data[FLOWS-1:0];
             end
+        end
+    end
+
+    // A restart is an access. The flow enables stay on the free clock: their reset value is read
+    // from the first cycle on, and a gate without a reset term gives them no clock during reset.
+    wire        response_clk;
+
+    arq_clock_gate u_response_gate (
+        .clk       (clk),
+        .enable    (access_valid),
+        .scan_en   (scan_en),
+        .gated_clk (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_status <= DONE;
+            reg_read_data <= 32'd0;
+            restart_flow <= 3'd0;
+            restart_start <= 16'd0;
+        end else begin
+            reg_status <= status;
+            reg_read_data <= (access_write || (status != DONE)) ? 32'd0 : read_value;
             if (restart_go) begin
                 restart_flow <= new_flow;
                 restart_start <= access_data[15:0];

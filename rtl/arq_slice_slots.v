@@ -2,6 +2,7 @@
 module arq_slice_slots (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
 
     // ALLOCATION
     input  wire       allocate,
@@ -29,7 +30,18 @@ module arq_slice_slots (
                          | ({64{walk_release}} & (64'd1 << walk_slot));
     wire [1:0]  returns = {1'b0, verdict_release} + {1'b0, reader_release} + {1'b0, walk_release};
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate also runs during reset. Simulation models of its registers act on the reset's
+    // falling edge, and a reset held low from power-up has none.
+    wire        map_clk;
+
+    arq_clock_gate u_map_gate (
+        .clk       (clk),
+        .enable    (allocate || verdict_release || reader_release || walk_release || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (map_clk)
+    );
+
+    always @(posedge map_clk or negedge rst_n) begin
         if (!rst_n) begin
             free_q <= {64{1'b1}};
             free_count <= 7'd64;

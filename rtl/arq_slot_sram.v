@@ -1,11 +1,13 @@
 // One 512x32 slot SRAM: writes on port A, reads on port B into a register at the pins.
 module arq_slot_sram (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        write_enable,
     input  wire [8:0]  write_address,
     input  wire [31:0] write_data,
     input  wire        read_enable,
     input  wire [8:0]  read_address,
+    input  wire        read_load,          // read data at the macro's pins
     output reg  [31:0] read_data
 );
 
@@ -48,8 +50,18 @@ module arq_slot_sram (
         .B_BIST_BM   (32'd0)
     );
 
+    // the macro keeps the free clock
+    wire        read_clk;
+
+    arq_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_load),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
     // the macro's clock-to-output leaves no room for logic before this register
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         read_data <= macro_dout;
     end
 

@@ -297,6 +297,7 @@ module arq_top (
     arq_merger u_merger (
         .clk             (clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .frame_valid     (frame_valid),
         .frame_ready     (frame_ready),
         .frame_data      (frame_data),
@@ -338,6 +339,7 @@ module arq_top (
         .clk            (clk),
         .rst_n          (core_reset_n),
         .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .ring_in_data   (ring_delay[34:27]),
         .ring_in_frame  (ring_delay[35]),
         .ring_out_data  (node_ring_data),
@@ -354,6 +356,7 @@ module arq_top (
     arq_top_registers u_registers (
         .clk                 (clk),
         .rst_n               (core_reset_n),
+        .scan_en             (scan_en),
         .reg_request         (reg_request),
         .reg_write           (reg_write),
         .reg_address         (reg_address),

@@ -78,8 +78,9 @@ module arq_window #(
     output reg                  state_frame_end
 );
 
-    // Gated clocks of registers with a reset also run during reset. Simulation models of such
-    // registers act on the reset's falling edge, and a reset held low from power-up has none.
+    // The flow and record gates also run during reset. Simulation models of their registers act
+    // on the reset's falling edge, and a reset held low from power-up has none. The W1 and W2
+    // registers are read only after a load, so their gates need no reset term.
 
     localparam [1:0] CLASS_TAKEN = 2'd0;
     localparam [1:0] CLASS_DUPLICATE = 2'd1;
@@ -193,6 +194,25 @@ module arq_window #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             w1_valid <= 1'b0;
+            pointer_write <= 1'b0;
+        end else begin
+            w1_valid <= verdict_valid;
+            pointer_write <= verdict_commit;
+        end
+    end
+
+    // the bitmap has a gate of its own with the same enable
+    wire        w1_control_clk;
+
+    arq_clock_gate u_w1_control_gate (
+        .clk       (clk),
+        .enable    (verdict_valid),
+        .scan_en   (scan_en),
+        .gated_clk (w1_control_clk)
+    );
+
+    always @(posedge w1_control_clk or negedge rst_n) begin
+        if (!rst_n) begin
             w1_flow <= 3'd0;
             w1_bad <= 1'b0;
             w1_take <= 1'b0;
@@ -201,23 +221,18 @@ module arq_window #(
             w1_killed <= 1'b0;
             w1_commit <= 1'b0;
             w1_frame_end <= 1'b0;
-            pointer_write <= 1'b0;
             pointer_row <= 6'd0;
             pointer_flow <= 3'd0;
             pointer_field <= 16'd0;
         end else begin
-            w1_valid <= verdict_valid;
-            pointer_write <= verdict_commit;
-            if (verdict_valid) begin
-                w1_flow <= verdict_flow;
-                w1_bad <= verdict_bad;
-                w1_take <= verdict_take;
-                w1_slot <= verdict_slot;
-                w1_class <= verdict_class;
-                w1_killed <= verdict_killed || verdict_hit;
-                w1_commit <= verdict_commit;
-                w1_frame_end <= verdict_frame_end;
-            end
+            w1_flow <= verdict_flow;
+            w1_bad <= verdict_bad;
+            w1_take <= verdict_take;
+            w1_slot <= verdict_slot;
+            w1_class <= verdict_class;
+            w1_killed <= verdict_killed || verdict_hit;
+            w1_commit <= verdict_commit;
+            w1_frame_end <= verdict_frame_end;
             if (verdict_commit) begin
                 pointer_row <= verdict_row;
                 pointer_flow <= verdict_flow;
@@ -260,9 +275,25 @@ module arq_window #(
     reg  [6:0]  w2_advance;
     reg  [63:0] w2_bitmap;
 
+    wire        w2_clk;
+
+    arq_clock_gate u_w2_gate (
+        .clk       (clk),
+        .enable    (w1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (w2_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             w2_valid <= 1'b0;
+        end else begin
+            w2_valid <= w1_valid;
+        end
+    end
+
+    always @(posedge w2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             w2_flow <= 3'd0;
             w2_bad <= 1'b0;
             w2_take <= 1'b0;
@@ -273,29 +304,17 @@ module arq_window #(
             w2_frame_end <= 1'b0;
             w2_advance <= 7'd0;
         end else begin
-            w2_valid <= w1_valid;
-            if (w1_valid) begin
-                w2_flow <= w1_flow;
-                w2_bad <= w1_bad;
-                w2_take <= w1_take;
-                w2_slot <= w1_slot;
-                w2_class <= w1_class;
-                w2_killed <= w1_killed || w1_hit;
-                w2_commit <= w1_commit && !w1_hit;
-                w2_frame_end <= w1_frame_end;
-                w2_advance <= hole;
-            end
+            w2_flow <= w1_flow;
+            w2_bad <= w1_bad;
+            w2_take <= w1_take;
+            w2_slot <= w1_slot;
+            w2_class <= w1_class;
+            w2_killed <= w1_killed || w1_hit;
+            w2_commit <= w1_commit && !w1_hit;
+            w2_frame_end <= w1_frame_end;
+            w2_advance <= hole;
         end
     end
-
-    wire        w2_clk;
-
-    arq_clock_gate u_w2_gate (
-        .clk       (clk),
-        .enable    (w1_valid),
-        .scan_en   (scan_en),
-        .gated_clk (w2_clk)
-    );
 
     always @(posedge w2_clk) begin
         w2_bitmap <= w1_bitmap;
