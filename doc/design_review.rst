@@ -209,8 +209,14 @@ or layout run that covers it.
        its flops are still held in reset, and adds a path from the reset
        tree into each gate's latch.
      - minor
-     - The new gates of 1.1 take no reset term; the gates of 1.0 keep theirs.
-     - ``+test=core_reset``; the four-state reset check (``make checks``)
+     - Not taken as found. In simulation the reset is held from time zero
+       without a falling edge, so an asynchronously reset register takes its
+       reset value only at a clock edge in reset: with the new gates built
+       without the term, every bench run failed. Gates whose registers'
+       reset values are read before their first load keep the term; the
+       others take none.
+     - every bench run at RTL and on the netlists (three random starts and
+       all ones); the four-state reset check (``make checks``)
      - open until the 1.1 release run
    * - The plan's scan chain lengths (eight chains of 370 flops in the top
        and 360 in each slice, 750 at the top) add up to 15,230 flops

@@ -452,10 +452,12 @@ enable and is not on a port path goes behind an ``arq_clock_gate``. The rules:
   enable, and the enable is made of registers and inputs that are not behind
   that gate. Where the enable equals the group's ``if``, the ``if`` is
   removed.
-- The new gates take no reset term. A flop with an asynchronous reset needs
-  no clock while it is held, and by the first edge at which it can load, the
-  enable is its own load condition again. The gates of 1.0 keep their
-  ``!rst_n`` term.
+- A gate whose registers' reset values are read before their first load
+  (the slot free map and count, the CRC group, the top's counters and the
+  gates of 1.0) has ``!rst_n`` in its enable. In simulation the reset is held
+  from time zero without a falling edge, so such a register takes its reset
+  value only at a clock edge in reset. The other new gates take no reset
+  term: their registers are read only after a load.
 - ``SCE`` is ``scan_en`` on every gate, so every gated clock runs during
   shift. A gate's enable is computed in capture from the shifted-in state.
 - A register read in a cycle in which it did not load keeps its value exactly,
@@ -490,7 +492,7 @@ New gates at the top:
    * - top counters
      - 80
      - 1
-     - ``reg_request || events != 0``
+     - ``reg_request || events != 0 || !rst_n``
      - under 1%
    * - node 0 stored response (``clk`` side)
      - 42
@@ -511,18 +513,22 @@ New gates and wider groups in the slice (one LPDU per 68 cycles a slice):
      - 128
      - 4
      - the reassembler's read in flight (``flight[1]``)
-   * - register interface access, response and configuration registers
-     - 85
-     - 2
-     - ``reg_request`` and the access registers' own load conditions
-   * - reassembler segment state (addresses, lookup, queue)
-     - 77
+   * - register interface access registers
+     - 28
      - 1
-     - the load conditions of the group, made of registers outside it
+     - ``reg_request``
+   * - register interface response and restart registers
+     - 53
+     - 1
+     - ``access_valid``
+   * - reassembler segment state (addresses, lookup, queue)
+     - 74
+     - 1
+     - ``walk_request || grant || lookup[2] || read_start || issue``
    * - slot free map and count
      - 71
      - 1
-     - ``allocate || verdict_release || reader_release || walk_release``
+     - ``allocate || verdict_release || reader_release || walk_release || !rst_n``
    * - pointer SRAM output register
      - 58
      - 1
@@ -542,7 +548,7 @@ New gates and wider groups in the slice (one LPDU per 68 cycles a slice):
    * - CRC register, ``open``, ``error_seen``
      - 34
      - 1
-     - ``in_valid``
+     - ``in_valid || !rst_n``
    * - header registers
      - 32
      - 1
@@ -551,6 +557,11 @@ New gates and wider groups in the slice (one LPDU per 68 cycles a slice):
      - 57
      - existing W2, pair and stage gates
      - their present enables
+
+The segment state's enable is made of free registers and the union of its
+registers' load conditions: ``lookup``, ``lookup_ready``, ``reading``,
+``flight``, the queue and entry counts and ``last_flow`` stay free. The
+slice then has 39 gates, with 2,698 of its 2,999 flops behind them.
 
 Left free, each for its reason:
 
@@ -564,6 +575,8 @@ Left free, each for its reason:
   output registers), registers that must fall back to 0 on the next edge
   (their enable would contain their own value), synchronizers and
   ``ring_clk`` registers.
+- Groups of a few flops with no larger group of the same enable
+  (``flow_enable``, ``last_flow``).
 
 Clock tree
 ~~~~~~~~~~
