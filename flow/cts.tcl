@@ -58,13 +58,16 @@ set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_bu
     -distance_between_buffers 150 -apply_ndr full -dont_use_dummy_load]
 
 # The top's spine is some 60% full and fuller still beside the slices' pins, so repeaters stand twice
-# as far apart and its branches take the buf_8.
+# as far apart and its branches take the buf_8. Its clusters spread further than the slice's, and with
+# buf_4 leaves its registers at the slices' data pins spread over 0.31 ns at the slow corner against
+# 0.26 with buf_8 leaves, so the top's leaves take the buf_8.
 set hardened_blocks [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
 }]
 if {[llength $hardened_blocks]} {
     lset tree_options [expr {[lsearch -exact $tree_options -distance_between_buffers] + 1}] 300
     lappend tree_options -tree_buf sg13g2_buf_8
+    lset tree_options [expr {[lsearch -exact $tree_options -sink_clustering_buffer] + 1}] sg13g2_buf_8
 }
 
 # BLOCKS AND THEIR HALOS
@@ -339,6 +342,10 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# On the first gated layouts the top's port registers read 0.06 ns earlier once extracted than here,
+# while the blocks' clock pins read the same, so the top's registers aim that much later.
+set ::extraction_lead 0.06
+
 proc align_port_registers {blocks latency_file} {
     set file [open $latency_file]
     set text [read $file]
@@ -370,7 +377,7 @@ proc align_port_registers {blocks latency_file} {
         error "no register found at the blocks' data pins"
     }
     set top_mean [mean [lmap pin [dict values $top_pins] {get_property $pin arrival_max_rise}]]
-    set block_mean [expr {[mean $block_arrivals] + $block_latency}]
+    set block_mean [expr {[mean $block_arrivals] + $block_latency + $::extraction_lead}]
     set excess [expr {$top_mean - $block_mean}]
     puts [format "Port registers: the top's %d at %.3f ns on average, the blocks' at %.3f ns (clock pins %.3f plus %.3f)" \
         [dict size $top_pins] $top_mean $block_mean [mean $block_arrivals] $block_latency]
@@ -409,9 +416,9 @@ proc align_port_registers {blocks latency_file} {
     }
     puts "Port registers: $trimmed buffers taken off [llength $shifts] chains, which now arrive earlier by $shifts ns"
 
-    # Where the top's registers come early, each chain grows at its root end by buffers of its own kind,
-    # in rounds, until one more buffer would overshoot. A round adds to every chain as many buffers as the
-    # lead asks for at the last round's gain per buffer (at first, a chain buffer's own delay).
+    # Where the top's registers come early, each chain grows at its root end by buf_2 links, in rounds,
+    # until one more would overshoot. A round adds to every chain as many links as the lead asks for at
+    # the last round's gain per link (at first 0.08 ns).
     if {$excess >= 0} {
         return
     }
@@ -421,8 +428,8 @@ proc align_port_registers {blocks latency_file} {
         error "the top's registers come [format %.3f [expr {-$excess}]] ns early, and no delay chain leads to them"
     }
     set heads [lmap chain $chains {lindex $chain 0}]
-    set first [lindex $heads 0]
-    set gain [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+    set ::chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set gain 0.08
     set added 0
     for {set round 0} {$round < 8} {incr round} {
         set count [expr {int(round(-$excess / $gain))}]
@@ -433,7 +440,7 @@ proc align_port_registers {blocks latency_file} {
             for {set i 0} {$i < $count} {incr i} {
                 set root_net [[$head findITerm A] getNet]
                 set name port_delay_[incr added]
-                set buffer [odb::dbInst_create $block [$head getMaster] $name]
+                set buffer [odb::dbInst_create $block $::chain_master $name]
                 $buffer setLocation {*}[$head getLocation]
                 $buffer setPlacementStatus PLACED
                 set net [odb::dbNet_create $block ${name}_clock]
@@ -613,6 +620,136 @@ proc buffer_block_clocks {blocks} {
     return [llength $blocks]
 }
 
+# BLOCK CLOCK BALANCE
+# The tree builder balances the blocks' clock pins against their views' latency, but the buffers added
+# at the pins leave them apart: the top's first gated layout had slice 0's pin 0.14 ns after slice 1's,
+# which the flat port register skew took whole. Each block whose pin leads the latest by more than half
+# a small buffer's delay gets a buf_2 ahead of its pin buffer, round by round, while that brings it nearer.
+proc balance_block_clocks {blocks} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set steps [dict create]
+    foreach inst $blocks {
+        dict set steps $inst 0.06
+    }
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        set arrivals [dict create]
+        foreach inst $blocks {
+            dict set arrivals $inst [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set delayed {}
+        dict for {inst arrival} $arrivals {
+            if {$latest - $arrival <= [dict get $steps $inst] / 2} {
+                continue
+            }
+            set pin_buffer [net_driver [[$inst findITerm clk] getNet]]
+            set name "[string map {. _} [$inst getName]]_clock_delay_[incr added]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation {*}[$pin_buffer getLocation]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            set feed [[$pin_buffer findITerm A] getNet]
+            [$pin_buffer findITerm A] disconnect
+            [$pin_buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            lappend delayed $inst $arrival
+        }
+        if {![llength $delayed]} {
+            break
+        }
+        global_connect
+        estimate_parasitics -placement
+        foreach {inst arrival} $delayed {
+            dict set steps $inst [expr {max(0.02, [get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $arrival)}]
+        }
+    }
+    foreach inst $blocks {
+        puts [format "Block clock: %s at %.3f ns" [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+    }
+    return $added
+}
+
+# EARLY PORT LEAVES
+# Clustered leaves of buf_4 spread a level's port registers over 0.28 ns at the slow corner, and the
+# registers on both sides of a slice port must meet within 0.30 ns. The port registers are brought
+# towards the latest of them: a leaf buffer whose latest port register comes more than 0.1 ns before
+# that gets a buf_2 ahead of it, round by round, while the buf_2's delay does not take it past.
+proc block_port_register_pins {blocks} {
+    set pins [dict create]
+    foreach inst $blocks {
+        foreach pin [get_pins [$inst getName]/*] {
+            if {[regexp {^(clk|ring_|rst_n|scan_|test_mode)} [file tail [get_full_name $pin]]]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set cells [get_fanin -to $pin -startpoints_only -flat -only_cells]
+            } else {
+                set cells [get_fanout -from $pin -endpoints_only -flat -only_cells]
+            }
+            foreach clock_pin [port_register_clock_pins $cells] {
+                dict set pins [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return [dict values $pins]
+}
+
+proc delay_early_leaves {pins} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set leaves [dict create]
+    foreach pin $pins {
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            dict lappend leaves $driver $pin
+        }
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set before [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set steps [dict create]
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set delayed {}
+        dict for {leaf leaf_pins} $leaves {
+            set leaf_latest [tcl::mathfunc::max {*}[lmap pin $leaf_pins {get_property $pin arrival_max_rise}]]
+            set step [expr {[dict exists $steps $leaf] ? [dict get $steps $leaf] : 0.12}]
+            if {$latest - $leaf_latest <= 0.1 || $leaf_latest + $step > $latest} {
+                continue
+            }
+            set name "[regsub -all {[^A-Za-z0-9]+} [$leaf getName] _]_port_delay_[incr added]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation {*}[$leaf getLocation]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            set feed [[$leaf findITerm A] getNet]
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            lappend delayed $leaf $leaf_latest
+        }
+        if {![llength $delayed]} {
+            break
+        }
+        global_connect
+        estimate_parasitics -placement
+        foreach {leaf leaf_latest} $delayed {
+            set now [tcl::mathfunc::max {*}[lmap pin [dict get $leaves $leaf] {get_property $pin arrival_max_rise}]]
+            dict set steps $leaf [expr {max(0.02, $now - $leaf_latest)}]
+        }
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    puts [format "Early port leaves: %d buffers on %d leaves; %d port registers spread %.3f ns, %.3f before" \
+        $added [dict size $steps] [llength $pins] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $before]
+    return $added
+}
+
 # PORT REGISTER GATES
 # In the slice, the registers behind its egress and state outputs sit behind clock gates with subtrees
 # of their own, which the tree builder balances against the free branches as a whole by a delay buffer
@@ -717,6 +854,7 @@ proc raise_port_gates {} {
 if {![llength $hardened_blocks]} {
     estimate_parasitics -placement
     puts "Port gates raised: [raise_port_gates]"
+    delay_early_leaves [level_port_register_pins]
 }
 
 if {[llength $hardened_blocks]} {
@@ -725,6 +863,8 @@ if {[llength $hardened_blocks]} {
     estimate_parasitics -placement
     puts "Block clock pins: [buffer_block_clocks $hardened_blocks] buffers added"
     estimate_parasitics -placement
+    puts "Block clock balance: [balance_block_clocks $hardened_blocks] buffers added"
+    delay_early_leaves [block_port_register_pins $hardened_blocks]
     align_port_registers $hardened_blocks $::env(BLOCK_LATENCY)
 }
 

@@ -148,7 +148,7 @@ BLOCK_GDS_arq_top := $(BUILD)/arq_slice/arq_slice.gds
 BLOCK_LATENCY_arq_slice :=
 BLOCK_LATENCY_arq_top := $(BUILD)/arq_slice/arq_slice_slow.latency
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS RUN_OPENROAD
-ROUTE_SCRIPTS := flow/route_settings.tcl flow/wire_rc.tcl flow/stage_checks.tcl flow/metal5_rule.tcl \
+ROUTE_SCRIPTS := flow/route_settings.tcl $(ROUTE_HOOKS) flow/wire_rc.tcl flow/stage_checks.tcl flow/metal5_rule.tcl \
     flow/read_layout.tcl
 export ROUTE_THREADS EXTRACTION_RULES SRAM_MACROS
 # Stages that route read the layer settings and the router's commands.

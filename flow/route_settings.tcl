@@ -18,10 +18,14 @@ foreach corner $route_corners {
 # Behind the tree the constraints are read with the clock propagated and the port budgets counted
 # from the mean arrival at the registers. A constraint that names nothing, or that the timer drops,
 # stops the stage.
+# The router's own notes that its hooks name are let through.
+source $::env(ROUTE_HOOKS)
 proc read_constraints {} {
     tee -variable constraint_messages [list read_sdc $::env(RESULTS)/1_synth.sdc]
-    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $constraint_messages first]} {
-        error "constraints: $first"
+    foreach {message kind code} [regexp -all -inline {\[(WARNING|ERROR) (STA-[0-9]+)\][^\n]*} $constraint_messages] {
+        if {$kind eq "ERROR" || $code ni [tolerated_constraint_messages]} {
+            error "constraints: $message"
+        }
     }
 }
 read_constraints

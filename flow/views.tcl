@@ -108,6 +108,9 @@ write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(RESULTS)/$:
 
 # PORT REGISTER LATENCY
 # The mean clock arrival at the core-clock registers next to the data ports, for the top's tree to meet.
+# The top drives the clock pin from a buf_8 beside it, whose edge the latency includes: from an ideal
+# edge it read 0.1 ns short of flat timing on the first gated layouts.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set port_clock_pins [dict create]
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     if {[regexp {^(ring_|rst_n|scan_|test_mode)} [get_full_name $port]]} {
