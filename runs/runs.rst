@@ -322,3 +322,7 @@ in `power before <25-power-before.rst>`_, ahead of the power work of 1.1.
 The tree stage's sink clustering, which halved the clock power of both
 levels on the 1.0 RTL, is recorded in
 `clock tree clustering <26-clock-tree-clustering.rst>`_.
+
+The top's blanket antenna diodes, the SRAM edge strip cut from the rows at the
+floorplan, the targets script's utilization judge and the end of the strict
+antenna copy are recorded in `antennas and strips <27-antennas-and-strips.rst>`_.
