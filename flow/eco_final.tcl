@@ -977,6 +977,43 @@ proc clock_neighbours {tree_nets jogging distance} {
 # data nets of the top within 10% of their load limits, three of them over at sign-off (runs/21). Each
 # closing round repairs the data nets over their slew limits or within the load margin, as the first
 # rounds do, together with the tree nets that jog, until neither is left, in up to three rounds.
+# A tree net that jogs again after a round without the rule is blocked by other wires: every signal net
+# with a wire within 3 um of its piece is routed again with it. The pin buffer of the top's slice 2 kept
+# a 2.1 um piece on Metal3 through three rounds that rerouted only tree nets.
+proc wire_neighbours {jogging distance} {
+    set neighbours {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $jogging $net] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set close 0
+        foreach box [wire_boxes $net] {
+            lassign $box layer x_min y_min x_max y_max
+            dict for {jogging_net jogs} $jogging {
+                foreach jog $jogs {
+                    lassign $jog jog_x_min jog_y_min jog_x_max jog_y_max
+                    if {$x_min <= $jog_x_max + $distance && $x_max >= $jog_x_min - $distance &&
+                        $y_min <= $jog_y_max + $distance && $y_max >= $jog_y_min - $distance} {
+                        set close 1
+                        break
+                    }
+                }
+                if {$close} {
+                    break
+                }
+            }
+            if {$close} {
+                break
+            }
+        }
+        if {$close} {
+            lappend neighbours $net
+        }
+    }
+    return $neighbours
+}
+
+set jogged_before {}
 for {set round 1} {$round <= 3} {incr round} {
     set late_nets [lsort -unique [concat [slow_data_nets] [heavy_data_nets]]]
     set tree_nets [clock_nets_above_leaves]
@@ -986,6 +1023,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     start_edits
     set nets [concat [dict keys $jogging] [clock_neighbours $tree_nets $jogging [to_dbu 3.0]]]
+    set stubborn [dict filter $jogging script {net jogs} {expr {$net in $jogged_before}}]
+    if {[dict size $stubborn]} {
+        set blocking [wire_neighbours $stubborn [to_dbu 3.0]]
+        puts "Closing round $round: [dict size $stubborn] tree nets jog again; [llength $blocking] nets beside them are routed again too"
+        set nets [lsort -unique [concat $nets $blocking]]
+    }
+    set jogged_before [dict keys $jogging]
     foreach net $nets {
         $net setNonDefaultRule NULL
         if {[$net getWire] ne "NULL"} {
