@@ -222,6 +222,8 @@ or layout run that covers it.
        and 360 in each slice, 750 at the top) add up to 15,230 flops
        against about 16,560 in the design.
      - minor
-     - The chain lengths are counted again from the 1.1 layouts.
+     - The chain lengths are counted again from the 1.1 layouts: 8 chains
+       of 2,027 cycles (559 flops in the top, 367 in each slice and four
+       lockup latches) and a ring chain of 366, every flop on a chain.
      - scan shift through every chain (``make checks``)
      - open until the 1.1 release run

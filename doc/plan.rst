@@ -675,10 +675,11 @@ DFT
 - Each chain runs through the top, then slices 0, 1, 2 and 3, and out. A
   lockup latch (``sg13g2_dllrq_1``, reset tied high) ends every segment where
   the chain leaves a partition: 9 in the top and 9 in each slice.
-- Chain lengths (estimate from the flop counts below): about 14,400 core
-  flops in 8 chains of about 1,800 (about 370 in the top and 360 in each
-  slice), and about 750 ring flops in one chain. One load takes
-  1,800 x 40 ns = 72 us.
+- Chain lengths, traced in the 1.1 layouts by the scan shift check: 8 core
+  chains of 2,027 cycles (2,001 for the last), each 559 flops in the top (553
+  in the last), 367 in each slice (362) and the four lockup latches that
+  pass it from slice to slice, and one ring chain of 366 cycles (94 flops in
+  the top, 68 in each slice). One load takes 2,027 x 40 ns = 81 us.
 - Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``, so every
   gated clock runs during shift.
 - No chain ends on the first stage of a synchronizer.

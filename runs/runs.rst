@@ -326,3 +326,7 @@ levels on the 1.0 RTL, is recorded in
 The top's blanket antenna diodes, the SRAM edge strip cut from the rows at the
 floorplan, the targets script's utilization judge and the end of the strict
 antenna copy are recorded in `antennas and strips <27-antennas-and-strips.rst>`_.
+
+The clock gates of 1.1, the power they took and the alignment of the port
+registers that they moved are recorded in
+`clock gating <28-clock-gating.rst>`_.
