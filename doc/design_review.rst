@@ -173,7 +173,9 @@ or layout run that covers it.
        tree).
      - sign-off port register skew at both levels; flat port register
        skew at the slow and fast corners (``make checks``)
-     - open until the 1.1 release run
+     - sign-off skew passes at both levels (top 0.210 ns, slice 0.154 ns,
+       release 1.1); flat skew 0.371 ns at the slow corner, over 0.30 and
+       listed in signoff/pending (runs/28, runs/29)
    * - The 0.30 ns transfer budget leaves out the derate on clock paths
        that are not common, and the gated paths lengthen them: 5% of about
        1.9 ns on each side adds about 0.19 ns.
@@ -182,7 +184,8 @@ or layout run that covers it.
        with the derate on clock and data paths; the 0.30 ns stays a target
        of the tree.
      - flat timing at the slow and fast corners (``make checks``)
-     - open until the 1.1 release run
+     - passes: flat setup +0.272 ns (slow) and hold +0.070 ns (fast) in
+       both modes (release 1.1)
    * - A clock gate that drives eight flops directly (the ACK builder's
        entry gates) reaches the 150 ps clock pin slew limit at the typical
        corner with about 60 um of wire; eight padded flops in two rows need
@@ -193,7 +196,8 @@ or layout run that covers it.
        gates stay at eight bits, so the ACK port registers keep their
        place in the tree.
      - sign-off clock and electrical checks at the typical corner
-     - open until the 1.1 release run
+     - passes: largest clock pin slew 89.2 ps at the top, 93.4 ps in the
+       slice (release 1.1)
    * - A gate's enable made of registers behind the same gate (the
        reassembler's lookup and queue state in the first plan) stays low
        once they are all idle, and a register of the group that must load
@@ -204,7 +208,7 @@ or layout run that covers it.
        gate.
      - ``+test=workload``, ``+test=saturation``, ``+test=restart``, and the
        sign-off's mutant check of the bench on the 1.1 RTL
-     - open until the 1.1 release run
+     - passes (bench and mutants at both levels, release 1.1)
    * - The ``|| !rst_n`` term of a gate's enable acts only at edges at which
        its flops are still held in reset, and adds a path from the reset
        tree into each gate's latch.
@@ -217,7 +221,8 @@ or layout run that covers it.
        others take none.
      - every bench run at RTL and on the netlists (three random starts and
        all ones); the four-state reset check (``make checks``)
-     - open until the 1.1 release run
+     - passes: every bench run at RTL and on both netlists, four-state
+       check (release 1.1)
    * - The plan's scan chain lengths (eight chains of 370 flops in the top
        and 360 in each slice, 750 at the top) add up to 15,230 flops
        against about 16,560 in the design.
@@ -226,4 +231,5 @@ or layout run that covers it.
        of 2,027 cycles (559 flops in the top, 367 in each slice and four
        lockup latches) and a ring chain of 366, every flop on a chain.
      - scan shift through every chain (``make checks``)
-     - open until the 1.1 release run
+     - passes: scan shift through all nine chains at both levels (release
+       1.1)

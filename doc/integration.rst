@@ -14,13 +14,17 @@ What the ports and registers do is specified in the interface specification
 the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
 block and what the block needs from the chip.
 
-Unless a table says otherwise, figures come from the release run of 1.0:
+Unless a table says otherwise, figures come from the release run of 1.1:
 the whole sign-off of each level with the release bars and the project's
-checks, from a clean checkout of the release commit (runs/22, "the release
-layouts" below). Both levels give SIGNOFF PASS there, the rule report is
-clean and the project's checks pass. One figure stays listed: the slice's
-utilization at placement is 55.4% against the specification's 56%, on an
-outline that meets its die-area goal.
+checks, from a clean checkout (runs/29, "the release layouts of 1.1" below).
+Release 1.1 adds clock gates at both levels and a clock tree with clustered
+sinks, takes the top's blanket antenna diodes out and cuts the SRAM edge
+strip from the slice's rows. Both levels give SIGNOFF PASS with the release
+bars. The rule report is clean and the project's checks pass, with two
+misses listed in signoff/pending: the slice's utilization at placement is
+55.21% against the specification's 56%, on an outline that meets its
+die-area goal, and the flat port register skew at the slow corner is
+0.371 ns against 0.30 ns (see `Clock latency and skew`_).
 
 Hand-off views
 --------------
@@ -89,31 +93,51 @@ Some properties of the views that the chip team will meet:
   only on a higher layer, so this is the cautious reading for the chip's
   antenna check; the sign-off counts a pin's gate the same way.
 - The layouts hold filler cells but no metal fill. Density fill is left to
-  the chip, whose fill then covers the block's outline too. The sign-off's
-  DRC with the kit's density rules (``make density``, runs/24), on the GDS
-  files with the SRAMs' layout and, at the top, the slices' merged in,
-  fails only minimum rules: global Activ 32.2%, Metal1 26.1%, Metal2 to
-  Metal4 20.2 to 20.9%, Metal5 7.2% and TopMetal2 9.6% at the top (35%, and
+  the chip, whose fill then covers the block's outline too. The density
+  figures below are of release 1.0's GDS (runs/24); ``make density`` was not
+  run on the 1.1 layouts, whose top is narrower and whose cells differ. The
+  sign-off's DRC with the kit's density rules, on the GDS files with the
+  SRAMs' layout and, at the top, the slices' merged in, failed only minimum
+  rules: global Activ 32.2%, Metal1 26.1%, Metal2 to Metal4 20.2 to 20.9%,
+  Metal5 7.2% and TopMetal2 9.6% at the top (35%, and
   25% for TopMetal2), and the 800 um windows' 25% on Metal1 to Metal5, whose
-  lowest window at the top is 19.8% on Metal1 and 3.7% on Metal5. No layer
-  and no window is over a maximum, so fill alone brings every layer into
-  range; Metal5 needs the most.
+  lowest window at the top was 19.8% on Metal1 and 3.7% on Metal5. No layer
+  and no window was over a maximum, so fill alone brought every layer into
+  range; Metal5 needed the most.
 - Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
   rules on the top, each level with the level below as a black box (the
-  SRAMs are the kit's). Neither finds a violation. The density rules are
-  left out of those runs and stand apart, as above.
-- The project's strict antenna check reads the top's GDS with the slices
-  merged in and counts each layer's metal until the net's driver is joined.
-  It finds no gate over the ratio of 200 (runs/23).
+  SRAMs are the kit's). Neither finds a violation on the release layouts of
+  1.1. The density rules are left out of those runs and stand apart, as above.
+- Antennas are judged by the sign-off's antenna check on each routed level,
+  which passes at both (no net over a rule). The project no longer keeps a
+  check of its own. The top holds 12 diodes, all from the router's repair
+  (5 after global routing, 7 in the final ECO's routes), and none beside a
+  slice pin, since no row lies within the slices' 20 um halo. The 1,108
+  diodes that 1.0 put beside every slice pin are gone (runs/27). The slice
+  holds 14, also from the repair.
+- The router's own check at the top still counts four nets over the ratio of
+  200, all into slice inputs: ``lpdu_data[34]`` and ``lpdu_data[35]`` of
+  slices 1 to 3, at 209 and 346 on Metal3. That check adds the slice's own
+  Metal3 on the pin (ANTENNAPARTIALMETALAREA in the slice's LEF, 22.6 and
+  37.5 um2 on a gate of 0.109 um2), which alone gives 207 and 344. The
+  sign-off's check leaves the slice's metal out and passes these nets, and
+  the slice's own sign-off passes the slice. A chip antenna check that adds a
+  block's pin metal to the wire outside, as the router does, will report
+  these nets. No check of the merged layout that counts each layer's metal
+  up to the joining of the driver, as the strict check of 1.0 did (runs/23),
+  was run on the 1.1 layouts.
 
 Outline and pins
 ----------------
 
-``arq_top`` is a rectangle of 3,668.16 x 2,231.04 um (read from its LEF and
-DEF, the release layouts). Its height is exactly 1,328 periods of
-1.68 um and its width 7,642 sites of 0.48 um. Inside, two columns of two
-slices stand about a vertical spine, with 20.16 um channels between the
-slices and to the die edge. Each slice is 1,620.00 x 1,085.28 um, with 284
+``arq_top`` is a rectangle of 3,638.88 x 2,231.04 um, 8,118,487 um2 (read
+from its LEF and DEF and the sign-off's report, the release layouts of 1.1).
+Its height is exactly 1,328 periods of 1.68 um and its width 7,581 sites of
+0.48 um. Inside, two columns of two slices stand about a vertical spine, with
+20.16 um channels between the slices and to the die edge. The floorplan sizes
+the spine from the top's own cells, so the gated top of 1.1 is 29.28 um
+narrower than 1.0's (3,668.16 um). The spine's rows, 318.24 x 2,188.62 um,
+are the top's core in the sign-off's report. Each slice is 1,620.00 x 1,085.28 um, with 284
 rows in its core (read from its LEF).
 
 .. list-table::
@@ -134,15 +158,15 @@ rows in its core (read from its LEF).
    * - spine rows
      -
      - 1,660.32, 20.79
-     - 2,007.84, 2,209.41
+     - 1,978.56, 2,209.41
    * - ``u_slice2``
      - MY
-     - 2,028.00, 1,125.60
-     - 3,648.00, 2,210.88
+     - 1,998.72, 1,125.60
+     - 3,618.72, 2,210.88
    * - ``u_slice3``
      - MY
-     - 2,028.00, 20.16
-     - 3,648.00, 1,105.44
+     - 1,998.72, 20.16
+     - 3,618.72, 1,105.44
 
 Signal pins
 ~~~~~~~~~~~
@@ -251,9 +275,9 @@ meets the block only at its pins, its supply stripes and the reserved
 tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
 itself.
 
-The rule report on the release layouts (runs/22) counts no block shape on a
-reserved track: 134,063 Metal5 shapes in the slice and 102,653 at the top
-(build/checks/rule_report.txt).
+The rule report on the release layouts of 1.1 (runs/29) counts no block
+shape on a reserved track: 134,556 Metal5 shapes in the slice and 101,054 at
+the top (build/checks/rule_report.txt).
 
 Clocks and port timing
 ----------------------
@@ -278,6 +302,51 @@ The block is timed with 0.26 ns of setup and 0.05 ns of hold uncertainty, a
 input, 20 fF on each output and a fanout limit of 8. The sign-off times both
 modes at all three corners.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 1.1 most register groups of ``clk`` run behind clock gates
+(``arq_clock_gate``, an ``sg13g2_slgcp_1``), which is where the power of
+1.1 comes from. Counted in the final netlists of the release layouts of 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Flops behind a gate
+     - Gated groups (gates, flops)
+   * - top
+     - 53
+     - 3,179 of 4,560
+     - frame buffer words of the merger (20, 1,580), ACK builder flow
+       mirrors, entries and payload number (30, 1,397, gated since 1.0),
+       merger skid register (1, 80), top counters (1, 80), node 0 stored
+       response (1, 42)
+   * - each slice
+     - 39
+     - 2,698 of 2,999
+     - reassembler entries, alignment and segment state (9, 817), window
+       flow state, record and W1/W2 registers (8, 598), receive stages,
+       pairs, header, beat and verdict registers (9, 519), register
+       interface flows, access and response (6, 465), slot and pointer SRAM
+       read registers (5, 186), slot free map (1, 71), ring node stored
+       response (1, 42)
+
+The port registers whose arrival the budgets and the skew figures rest on
+stay on the free tree at both levels (the top's ``in_beat``, ``record_*``
+and the ACK path's per-flow counts, the slice's LPDU input registers), as do
+the synchronizers, the ``ring_clk`` registers and the SRAMs' clock pins.
+
+Every gate's scan enable (``SCE``) is ``scan_en``, through its buffer tree
+and not inverted, so every gated clock runs while ``scan_en`` = 1 and shift
+reaches every flop. The enables are made inside the block from its own
+registers and inputs, and the chip has nothing to drive for the gates
+beyond ``scan_en``. Note that the ACK builder's entry
+gates take ``ack_ready`` into their enable, so that input's budget covers
+the gate's enable setup; it is the top's worst setup path at the slow
+corner (see `Timing results`_).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -285,9 +354,10 @@ Each budget is the share of the period that the chip's side of the port may
 use, counted from the clock edge as it arrives at a reference register inside
 the block. At each level that is the register whose clock arrival is nearest
 the mean arrival of the level's own registers of that clock, at every corner.
-The slices and clock gates do not count in the mean. In the top's release
-layout the reference of ``clk`` is ``u_ack_builder.entry_q[4]`` and that of
-``ring_clk`` is ``return_data[2]`` (build/handoff/arq_top_func.sdc).
+The slices and clock gates do not count in the mean. In the release
+layouts of 1.1 the reference of ``clk`` is
+``u_ack_builder.g_flow[1].mirror_bitmap[42]`` and that of ``ring_clk`` is
+``ring_delay[12]`` (build/handoff/arq_top_func.sdc).
 
 .. list-table::
    :header-rows: 1
@@ -370,67 +440,77 @@ Latencies are counted from the block's clock pin.
      - Typical
      - Fast
      - Made by
-   * - ``clk``: mean at the top's port registers (709 pins), and range
-     - 2.282 (2.161 to 2.999)
-     - 1.482 (1.403 to 1.954)
-     - 1.040 (0.979 to 1.380)
-     - the views' sessions of the release layouts (runs/22),
+   * - ``clk``: mean at the top's port registers (629 pins), and range
+     - 2.993 (2.893 to 3.271)
+     - 1.868 (1.802 to 2.056)
+     - 1.263 (1.217 to 1.397)
+     - the views' sessions of the release layouts of 1.1 (runs/29),
        build/arq_top/arq_top_CORNER.latency
    * - ``clk``: mean at the top's own registers, the budgets' reference
-     - 2.606
-     - 1.659
-     - 1.135
-     - whole sign-off of the release layouts (runs/22)
-   * - ``clk``: skew of the top's port registers from that mean (717 pins)
-     - 0.499
-     - 0.328
-     - 0.240
-     - whole sign-off of the release layouts (runs/22) (at most 0.5;
-       ``u_ack_builder.entry_q[16]``, 0.6 ps inside the limit at slow)
+     - 3.021
+     - 1.885
+     - 1.265
+     - whole sign-off of the release layouts of 1.1 (runs/29)
+   * - ``clk``: skew of the top's port registers from that mean (637 pins)
+     - 0.210
+     - 0.130
+     - 0.088
+     - whole sign-off (runs/29) (at most 0.5; at slow
+       ``u_registers.g_counter[1].count[6]``, 0.21 ns early)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
-     - 0.251
-     - 0.168
-     - 0.122
-     - flat timing of the release layouts (runs/22; typical in runs/23) (at
-       most 0.30)
+     - **0.371**
+     - 0.220
+     - 0.156
+     - flat timing of the release layouts of 1.1 (runs/29) (at most 0.30;
+       the slow figure is over and listed in signoff/pending)
    * - ``clk``: largest insertion delay, flat
-     - 3.508
-     - 2.248
-     - 1.561
-     - flat timing of the release layouts (runs/22; typical in runs/23), at a
-       register of the top
+     - 3.418
+     - 2.139
+     - 1.440
+     - flat timing of the release layouts of 1.1 (runs/29), at a register
+       of the top
    * - ``ring_clk``: mean at the top's own registers
-     - 0.970
-     - 0.622
-     - 0.430
-     - whole sign-off of the release layouts (runs/22)
-   * - ``ring_clk``: skew of the top's ring port registers (19 pins)
-     - 0.037
-     - 0.033
-     - 0.029
-     - whole sign-off of the release layouts (runs/22)
+     - 1.102
+     - 0.702
+     - 0.476
+     - whole sign-off of the release layouts of 1.1 (runs/29)
+   * - ``ring_clk``: skew of the top's ring port registers (18 pins)
+     - 0.055
+     - 0.050
+     - 0.047
+     - whole sign-off of the release layouts of 1.1 (runs/29)
 
-The slice's own views give 1.3505 ns (slow), 0.8915 ns (typical) and 0.6327
+The slice's own views give 1.8735 ns (slow), 1.1698 ns (typical) and 0.7809
 ns (fast) from its ``clk`` pin to its 243 port registers
-(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.150 ns at the
-slow corner (1.274 to 1.424 ns). The slice's tree moves the clock gates of its
-egress and state registers above the tree builder's delay buffer so that they
-meet its input registers (runs/20). The top's tree puts a buffer at each
-slice's clock pin and grows the delay chains ahead of its own port registers
-until these meet the slices' on average (runs/17).
+(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.226 ns at the
+slow corner (1.812 to 2.037 ns). From 1.1 the views measure this latency with
+a ``buf_8`` driving the clock pin, as the top's pin buffer does, where 1.0
+took an ideal edge at the pin. The slice's tree delays each leaf whose latest
+port register comes more than 0.1 ns before the latest by ``buf_2`` links,
+and the slice's sign-off puts its port registers within 0.154 ns (slow),
+0.101 ns (typical) and 0.084 ns (fast) of the mean of its registers. The
+top's tree puts a buffer at each slice's clock pin, balances those pins by
+``buf_2`` links, and grows the delay chains ahead of its own port registers
+by ``buf_2`` links until these meet the slices' (runs/28).
 
 The first row is the flow's reading of the late arrival, and the second and
 third are the sign-off's, with its own extraction and the arrival taken
 midway between early and late. In these readings the top's port registers
-come about 0.32 ns (slow) before the mean of all its registers. The budgets
+come about 0.03 ns (slow) before the mean of all its registers. The budgets
 count from that mean, and the skew check passes against it.
 
-The flat skew of the port registers of both levels is 0.251 ns at the slow
-corner, within the spine transfer budget of 0.30 ns. The mean latency of the
-north slices' registers is 0.10 ns above the south ones' (2.665 and 2.663 ns
-against 2.565 and 2.565 ns, flat, slow), which that budget covers together
-with the slice's own spread. Flat setup and hold pass (see `Timing
-results`_).
+The flat skew of the port registers of both levels is 0.371 ns at the slow
+corner, over the spine transfer budget of 0.30 ns, and 0.220 ns (typical) and
+0.156 ns (fast) within it. The slow figure is listed in signoff/pending:
+the top aligns its port registers with the slices' on placement estimates,
+which extraction moved by up to 0.12 ns between runs, and the clustered
+``buf_4`` leaves spread the slice's own port registers over 0.22 ns
+(runs/28). Flat setup and hold, with the derate on clock and data paths,
+pass in both modes at all three corners (see `Timing results`_), and they
+are what the plan judges the slice boundary by. The mean latencies of the
+four slices' registers lie within 0.06 ns of each other (3.069, 3.054,
+3.114 and 3.064 ns for slices 0 to 3, flat, slow), where at 1.0 the north
+slices stood 0.10 ns above the south ones.
 
 The top's Liberty views give the chip's clock tree builder these clock tree
 paths from ``clk`` at zero input slew:
@@ -442,19 +522,21 @@ paths from ``clk`` at zero input slew:
      - Minimum (ns)
      - Maximum (ns)
    * - slow
-     - 1.899
-     - 3.059
+     - 1.347
+     - 2.987
    * - typical
-     - 1.276
-     - 1.990
+     - 1.543
+     - 1.898
    * - fast
-     - 0.882
-     - 1.405
+     - 1.056
+     - 1.299
 
-The maximum is reached at the top's own registers. Flat timing gives at
-most 3.508 ns at the top's registers and 2.867 ns in a slice (slow). To keep
-the port budgets, the chip should balance its interface registers against
-the mean latency above, not against the maximum.
+These are the rising-edge tables of ``clk`` in build/handoff/arq_top_CORNER.lib
+of the release layouts of 1.1 (runs/29). The slow minimum lies below the
+typical one; we have not traced which clock pin gives it. Flat timing gives
+at most 3.418 ns at the top's registers and 3.298 ns in a slice (slow). To
+keep the port budgets, the chip should balance its interface registers
+against the mean latency above, not against the maximum.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -467,38 +549,40 @@ Timing results
      - Top
      - Flat
    * - setup, func, slow
-     - +0.384
-     - +0.494 (``ack_ready`` to ``u_ack_builder.header_frame_ends[5]``)
-     - +0.361
+     - +0.483
+     - +0.426 (``ack_ready`` to the enable of the gate
+       ``u_ack_builder.g_entry[72].u_gate``)
+     - +0.272
    * - hold, func, fast
-     - +0.124
-     - +0.074
-     - +0.052
+     - +0.080
+     - +0.097
+     - +0.070
    * - worst output setup, func, slow
-     - +2.041
-     - +1.222 (``ack_data[58]``)
+     - +1.934
+     - +0.806 (``ack_data[48]``)
      -
    * - worst output hold, func, fast
-     - +0.156
-     - +0.256 (``egress_tvalid``)
+     - +0.167
+     - +0.343 (``egress_tdata[39]``)
      -
    * - setup, shift, slow
-     - +20.333
-     - +17.794
-     - +17.772
+     - +20.331
+     - +17.659
+     - +17.616
    * - hold, shift, fast
-     - +0.124
-     - +0.074
-     - +0.052
+     - +0.080
+     - +0.097
+     - +0.070
    * - clock slew, typical (at most 0.150)
-     - 0.092
-     - 0.064
+     - 0.093
+     - 0.089
      -
 
-Slice and top are the whole sign-off of the release layouts (runs/22). The
-flat column is the project's flat timing of the top with the four slices'
-netlists and SPEF on the same layouts (build/checks/flat), which ran the slow
-and fast corners only.
+Slice and top are the whole sign-off of the release layouts of 1.1
+(runs/29). The flat column is the project's flat timing of the top with the
+four slices' netlists and SPEF on the same layouts (build/checks/flat), at
+the slow, typical and fast corners. At the typical corner it gives setup
++1.779 ns and hold +0.126 ns in the functional mode.
 
 Power and IR drop
 -----------------
@@ -517,36 +601,45 @@ Liberty view carries no power.
      - Power (mW)
      - Of which
    * - each slice
-     - 11.28
-     - clock 5.93, registers 4.78, logic 0.41, SRAMs 0.15, leakage 0.006
+     - 4.14
+     - clock 1.79, registers 1.82, logic 0.38, SRAMs 0.15, leakage 0.006
    * - the top's own cells
-     - 32.66
-     - clock 17.07, registers 14.68, logic 0.91, leakage 0.007
+     - 13.94
+     - clock 6.01, registers 7.00, logic 0.93, leakage 0.006
    * - four slices, as the top adds them
-     - 45.10
-     - 4 x 11.28
+     - 16.57
+     - 4 x 4.14
    * - the whole block, for the chip
-     - 77.77
-     - 18,074 nJ over the 232.4 us run
+     - 30.50
+     - 7,089 nJ over the 232.4 us run
 
-The run lasts 26,725 cycles at 8.696 ns. LPDUs come in at line rate, one in
+These are the whole sign-off of the release layouts of 1.1 (runs/29). On the
+same run release 1.0 drew 77.77 mW (runs/22). The clustered clock tree and
+the clock gates of 1.1 make the difference (runs/26, runs/28).
+
+The run lasts 26,726 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
 with egress blocked, measures the egress drain and reads every counter over
 the ring with the core idle. The average therefore lies below the power at a
-sustained line rate, which we have not measured.
+sustained line rate. At 1.0 the line-rate window drew 94.0 mW against 77.5
+mW over the whole run (runs/25). That window was not measured on the 1.1
+layouts, and with most registers behind gates its share of the power may
+differ from 1.0's.
 
 The sign-off's SRAM share is lower than the SRAM Liberty's access energies
 give. The kit's typical Liberty of the slot SRAM gives 42.3 pJ for each write
 and 36.0 pJ for each read. In the workload run its enables are high in 3.47%
 of the cycles for writes and 3.04% to 3.47% for reads (the activity
-annotation of the slice's whole sign-off), which gives about 0.30 mW for each
-slot SRAM where the sign-off gives 0.020 mW. Over the four slot SRAMs and the
-pointer table we derive about 1.26 mW for each slice against the sign-off's
-0.15 mW, so the block may draw about 4.4 mW more than the table shows
-(estimate).
+annotation of the slice's whole sign-off of 1.0, runs/22), which gives about
+0.30 mW for each slot SRAM where the sign-off gives 0.020 mW. Over the four
+slot SRAMs and the pointer table we derive about 1.26 mW for each slice
+against the sign-off's 0.15 mW, so the block may draw about 4.4 mW more than
+the table shows (estimate). Release 1.1 leaves the SRAM accesses and the
+workload as they were, and its sign-off again gives 0.15 mW for each slice's
+SRAMs, so we have not derived this again.
 
-At 1.20 V the block's 77.77 mW is an average current of 65 mA on each of
-``VDD`` and ``VSS`` (about 9.4 mA for each slice and 27 mA for the spine).
+At 1.20 V the block's 30.50 mW is an average current of 25.4 mA on each of
+``VDD`` and ``VSS`` (about 3.5 mA for each slice and 11.6 mA for the spine).
 Peak current was not analyzed.
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
@@ -563,19 +656,19 @@ block's pins comes on top.
      - ``VSS``
    * - slice
      - 2%
-     - 0.025% (0.294 mV)
-     - 0.023% (0.276 mV)
+     - 0.018% (0.213 mV)
+     - 0.014% (0.164 mV)
    * - top
      - 1%
-     - 0.044% (0.525 mV)
-     - 0.048% (0.581 mV)
+     - 0.026% (0.307 mV)
+     - 0.021% (0.253 mV)
    * - both, added
      - 3%
-     - 0.068%
-     - 0.071%
+     - 0.043%
+     - 0.035%
 
-The levels' figures are the sign-off's static analysis at the power above,
-as a share of 1.20 V.
+The levels' figures are the sign-off's static analysis of the release
+layouts of 1.1 (runs/29) at the power above, as a share of 1.20 V.
 The sum adds the two, as the project's target check does
 (build/checks/targets). All rest on the estimated power.
 
@@ -583,13 +676,13 @@ The sign-off holds every supply pin shape at the ideal voltage, and the top's
 pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
-LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries 65 mA /
-21 = 3.1 mA, about 1.79 mA spread over the slices and 1.30 mA in the spine at
-the middle of the die. Fed from both ends, the drop at the middle is about
-5.5 mV, 0.46% of 1.20 V (estimate). ``VSS`` spreads the same current over 22
-stripes and drops about 5.3 mV, 0.44% (estimate). That is within the top's 1%
-share at the workload's average current, and grows in proportion to the
-current.
+LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries 25.4
+mA / 21 = 1.21 mA, about 0.66 mA spread over the slices and 0.55 mA in the
+spine at the middle of the die. Fed from both ends, the drop at the middle is
+about 2.2 mV, 0.18% of 1.20 V (estimate). ``VSS`` spreads the same current
+over 22 stripes and drops about 2.1 mV, 0.17% (estimate). That is within the
+top's 1% share at the workload's average current, and grows in proportion to
+the current.
 
 Resets
 ------
@@ -755,8 +848,8 @@ no chain inverts.
 The counts come from the project's scan shift check, which shifted a pattern
 through every chain of both levels with no mismatch
 (build/checks/arq_top/scan). It ran on the final netlists of the release
-layouts (runs/22), with the chains in their leaf order. One load takes
-2,027 x 40 ns = 81.1 us.
+layouts of 1.1 (runs/29), with the chains in their leaf order, and every
+gated clock ran in shift. One load takes 2,027 x 40 ns = 81.1 us.
 
 The test protocol:
 

@@ -902,7 +902,8 @@ Channel rows hold the wrapper registers at the pins and the hold delay cells:
   about 20 buffers and up to 137 delay cells, about 2,000 um of row, 4 of its
   6 rows
 
-Rows stop one site (0.96 um) beside the column and 2.5 um above and below
+Rows stop 3.44 um beside the column, the strip that the kit's well rules
+(NBL.c) want next to the SRAMs' n-well edge, and a whole row above and below
 each SRAM, and the channels carry a partial placement blockage so that the
 placer leaves them to the SRAMs' own cells. Logic fills the spine side of the
 core, x = 785.4 to 1,627.2 um, so 841.8 x 1,084.86 = 913,200 um2. Receive and
@@ -1362,20 +1363,21 @@ runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
      - p-well between the SRAMs' n-wells (NW.b1)
    * - Slice utilization
      - 56%
-     - 55.4% at placement
+     - 55.2% at placement (release 1.1)
      - the SRAM column takes 284 rows, where the area alone takes 280
    * - Keep-out beside each SRAM's logic edge
      - two sites
      - 3.44 um
-     - n-well spacing to the SRAMs' wells
+     - n-well spacing to the SRAMs' wells (NBL.c); rows stop there from the
+       floorplan on
    * - Spine rows
      - 244.80 um at 56%
-     - 347.52 um at 50%, placed at a density of 0.55
+     - 318.24 um (release 1.1; 347.52 at 1.0), placed at a density of 0.55
      - the top's clock tree could not be legalized beside the slices at 56%;
        at a placement density of 0.66 the spine's vertical tracks overflowed
    * - Die
      - 3,558.72 x 2,251.20 um
-     - 3,668.16 x 2,231.04 um
+     - 3,638.88 x 2,231.04 um (release 1.1)
      - wider spine
    * - Lockup latches
      - in the slices
@@ -1384,17 +1386,17 @@ runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
        its budget by 1.4 ns
    * - Cells per slice
      - 16,000
-     - 13,264 from synthesis, 17,703 placed
+     - 12,725 from synthesis, 16,773 placed (release 1.1)
      - the layout adds repair buffers, hold cells, tie cells, the clock tree
        and port buffers (runs/14-cell-classes.rst)
    * - Cells at the top
      - 12,000
-     - 14,324 from synthesis, 20,309 placed
-     - the layout adds repair buffers, hold cells, the clock tree, 1,108
-       diodes at the slices' pins and 36 lockup latches
+     - 10,469 from synthesis, 17,230 placed (release 1.1)
+     - the layout adds repair buffers, hold cells, the clock tree, a few
+       antenna diodes and 36 lockup latches
    * - Cells in all
      - about 76,000
-     - 67,380 from synthesis, 91,121 placed
+     - 61,369 from synthesis, 84,322 placed (release 1.1)
      - four slices and the top
    * - Tie cells per slice
      - about 150, eight pins each

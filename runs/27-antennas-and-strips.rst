@@ -37,7 +37,7 @@ block pin:
      - violation, ratio 300
      - passes
    * - gate 0.1 um2 on Metal3 and 15 um2 of the block's own Metal3
-     (ANTENNAPARTIALMETALAREA), 10 um2 of top wire
+       (ANTENNAPARTIALMETALAREA), 10 um2 of top wire
      - passes (ratio 100)
      - violation, ratio 250
 

@@ -6,7 +6,7 @@ showed the merger's 2,117 flops without a gate, its frame buffer words
 loading in 1.4% of the workload's cycles, and most of the slice's remaining
 free flops loading in a few percent. The gating plan (doc/plan.rst, Clock
 gating) and its review (doc/design_review.rst) came first; the RTL then
-took 22 gates at the top and 14 in the slice, on the clustered tree of
+took 23 gates at the top (node 0's ring node included) and 14 in the slice, on the clustered tree of
 `clock tree clustering <26-clock-tree-clustering.rst>`_.
 
 Gates
@@ -24,17 +24,17 @@ Gates
      - 25
      - 39
      - 30
-     - 52
+     - 53
    * - flops behind a gate
      - 2,045 of 2,999
      - 2,698 of 2,999
      - 1,397 of 4,560
-     - 3,137 of 4,560
+     - 3,179 of 4,560
    * - synthesis cells
      - 13,264
      - 12,730
      - 14,328
-     - 10,464
+     - 10,469
    * - mutants caught (all / control)
      - 96.7% / 85%
      - 93.3% / 85%

@@ -286,6 +286,42 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,183,800
      - `rebuild and density <24-rebuild-and-density.rst>`_
+   * - 25
+     - 6f4f066
+     - both
+     - whole flow from the 1.0 placement with clustered clock sinks,
+       ``signoff --only power,slack,clocks,electrical``
+     - +0.433 / +0.693
+     - 0
+     - +0.114 / +0.109
+     - none
+     - not run
+     - 1,728,800 / 8,183,800
+     - `clock tree clustering <26-clock-tree-clustering.rst>`_
+   * - 26
+     - f3ba0e5
+     - slice
+     - release 1.1: clean-checkout ``make release``, then ``signoff
+       --record``
+     - +0.483
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 1,728,800
+     - `release 1.1 <29-release-1.1.rst>`_
+   * - 27
+     - f3ba0e5
+     - top
+     - release 1.1: clean-checkout ``make release``, then ``signoff
+       --record``
+     - +0.426
+     - 0
+     - +0.097
+     - none
+     - 0
+     - 8,118,500
+     - `release 1.1 <29-release-1.1.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -330,3 +366,6 @@ antenna copy are recorded in `antennas and strips <27-antennas-and-strips.rst>`_
 The clock gates of 1.1, the power they took and the alignment of the port
 registers that they moved are recorded in
 `clock gating <28-clock-gating.rst>`_.
+
+Runs 26 and 27, the release of 1.1 with its power record, are recorded in
+`release 1.1 <29-release-1.1.rst>`_.
