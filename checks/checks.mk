@@ -1,7 +1,7 @@
 # CHECKS OUTSIDE SIGN-OFF
-# Scan shift, four-state reset, flat timing, the manufacturability rules and the targets that sign-off
-# does not measure. Each check fails when an input is missing, and each has a self-test that shows it
-# failing on a bad input from tests/cases.
+# Scan shift, four-state reset, flat timing, the manufacturability rules, antennas at slice pins and the
+# targets that sign-off does not measure. Each check fails when an input is missing, and each has a
+# self-test that shows it failing on a bad input from tests/cases.
 CHECKS := $(BUILD)/checks
 CHECK_CORNERS := slow typ fast
 CHECK_MODES := func shift
@@ -214,6 +214,33 @@ check-flat-timing-selftest: checks/flat_timing.tcl $(wildcard $(FLAT_CASE)/*)
 	! $(call flat_judge,$(CHECKS)/selftest_flat/func_slow.txt)
 	grep -q '^setup worst -' $(CHECKS)/selftest_flat/func_slow.txt
 
+# ANTENNAS AT SLICE PINS
+# Sign-off's antenna check at the top counts a slice input's gate area from the abstract but not the
+# slice's own metal on the pin, which the merged layout holds. The router's check counts both and stands
+# in: over every net of the top's final routes, then over each net into a slice input alone, with its
+# figures, so that passing nets show their margin too. The report is written before the check fails.
+BLOCK_ANTENNA_REPORT := $(CHECKS)/block_antennas/report.txt
+
+# $(call block_antenna_run,REPORT,DEF,BLOCK_LEFS) checks DEF with BLOCK_LEFS into REPORT and prints all
+# but its lines per net.
+block_antenna_run = mkdir -p $(dir $(1)) && rm -f $(1) && \
+    { ANTENNA_DEF=$(2) BLOCK_LEFS="$(3)" ANTENNA_REPORT=$(1) $(RUN_PNR) checks/block_antennas.tcl >$(basename $(1)).log 2>&1 || \
+    { test -s $(1) && grep -v '^net ' $(1); grep '^Error' $(basename $(1)).log; exit 1; }; } && grep -v '^net ' $(1)
+
+check-block-antennas: checks/block_antennas.tcl
+	$(call require,block antennas,ROUTED_DEF_arq_top BLOCK_LEFS_arq_top)
+	$(call block_antenna_run,$(BLOCK_ANTENNA_REPORT),$(ROUTED_DEF_arq_top),$(BLOCK_LEFS_arq_top))
+
+# The case is a 20 x 20 um block whose Metal3 input has a gate of 0.1 um2 and 15 um2 of the block's own
+# Metal3, with a 49.7 um Metal3 wire of the top on it (10 um2 as the router counts it). OpenROAD's
+# check_antennas reads a ratio of 99.2 there and passes, the router's check 250.
+BLOCK_ANTENNA_CASE := tests/cases/block_antennas
+check-block-antennas-selftest: checks/block_antennas.tcl $(wildcard $(BLOCK_ANTENNA_CASE)/*)
+	! ( $(call block_antenna_run,$(CHECKS)/selftest_block_antennas/report.txt,$(BLOCK_ANTENNA_CASE)/antenna_top.def,$(BLOCK_ANTENNA_CASE)/antenna_block.lef) )
+	grep -q '^nets over the ratio 1, reaching a block pin 1$$' $(CHECKS)/selftest_block_antennas/report.txt
+	grep -q '^net data_in  250\.00 against 200\.00 .* at u_block/data_in Metal3, over$$' $(CHECKS)/selftest_block_antennas/report.txt
+	grep -q '^BLOCK ANTENNAS FAIL: 1 net over the ratio$$' $(CHECKS)/selftest_block_antennas/report.txt
+
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Slice utilization and shape on the placed slice before the clock tree, the top's channels, the IR drop
 # of both levels added, and the port registers' clock skew and the insertion delay from flat timing.
@@ -221,7 +248,11 @@ TARGET_DEF_arq_slice ?= $(BUILD)/arq_slice/8_place.def
 TARGET_DEF_arq_top ?= $(CHECK_DEF_arq_top)
 TARGET_SIGNOFF_arq_slice ?= $(BUILD)/signoff/arq_slice/report.json
 TARGET_SIGNOFF_arq_top ?= $(BUILD)/signoff/arq_top/report.json
-TARGET_FLAT_REPORTS ?= $(CHECKS)/flat/func_slow.txt $(CHECKS)/flat/func_fast.txt
+TARGET_FLAT_REPORTS ?= $(CHECKS)/flat/func_slow.txt $(CHECKS)/flat/func_typ.txt $(CHECKS)/flat/func_fast.txt
+# A row of signoff/pending whose reason starts with 'tool:' is judged by the report of the check that
+# stands in for sign-off, paired here with the row's key. The shared step reads the report that the
+# check last wrote.
+TARGET_STAND_INS ?= slice_pin_antennas $(BLOCK_ANTENNA_REPORT)
 
 # $(call target_run,REPORT,STEP,DEF,BLOCK_LEFS,SLICE_SIGNOFF,TOP_SIGNOFF,FLAT_REPORTS) runs one step
 # of the targets script; the step's report is written before it fails on a missed target.
@@ -236,13 +267,15 @@ check-targets: checks/targets.tcl
 	( $(call target_run,$(CHECKS)/targets/slice.txt,slice,$(TARGET_DEF_arq_slice),,,,) ) || status=1; \
 	( $(call target_run,$(CHECKS)/targets/top.txt,top,$(TARGET_DEF_arq_top),$(BLOCK_LEFS_arq_top),,,) ) || status=1; \
 	( $(call require_files,shared targets,$(TARGET_SIGNOFF_arq_slice) $(TARGET_SIGNOFF_arq_top) $(TARGET_FLAT_REPORTS)) && \
+	  export TARGET_STAND_INS="$(TARGET_STAND_INS)" && \
 	  $(call target_run,$(CHECKS)/targets/shared.txt,shared,,,$(TARGET_SIGNOFF_arq_slice),$(TARGET_SIGNOFF_arq_top),$(TARGET_FLAT_REPORTS)) ) || status=1; \
 	exit $$status
 
 # The cases: a 1.5:1 core of 66 rows around one SRAM at 54.1%, where one row's share is 0.85 points, IR
 # drops of 1.9% and 1.2% on VDD that add to 3.1%, and a flat report with 0.45 ns of skew at the port
-# registers; one pending list with only a sign-off row, and one that lists the slice's utilization and
-# the VSS drop, which is met.
+# registers; one pending list with only a sign-off row, one that lists the slice's utilization and
+# the VSS drop, which is met, and one that lists the VDD drop, the skew and a tool row, judged once by
+# a passing stand-in report, once by a failing one and once by none.
 TARGET_CASE := tests/cases/targets
 check-targets-selftest: checks/targets.tcl $(wildcard $(TARGET_CASE)/*)
 	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_none; \
@@ -260,12 +293,22 @@ check-targets-selftest: checks/targets.tcl $(wildcard $(TARGET_CASE)/*)
 	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_listed; \
 	    $(call target_run,$(CHECKS)/selftest_targets/shared_listed.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
 	grep -q '^IR drop VSS  *FAIL .*(met, but still listed in $(TARGET_CASE)/pending_listed)$$' $(CHECKS)/selftest_targets/shared_listed.txt
+	( export TARGET_PENDING=$(TARGET_CASE)/pending_tool TARGET_STAND_INS="slice_pin_antennas $(TARGET_CASE)/stand_in_pass.txt"; \
+	  $(call target_run,$(CHECKS)/selftest_targets/shared_tool_pass.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
+	grep -q '^slice pin antennas  *tool  stand-in BLOCK ANTENNAS PASS ' $(CHECKS)/selftest_targets/shared_tool_pass.txt
+	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_tool TARGET_STAND_INS="slice_pin_antennas $(TARGET_CASE)/stand_in_fail.txt"; \
+	    $(call target_run,$(CHECKS)/selftest_targets/shared_tool_fail.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
+	grep -q '^slice pin antennas  *FAIL  stand-in BLOCK ANTENNAS FAIL: 1 net over the ratio ' $(CHECKS)/selftest_targets/shared_tool_fail.txt
+	grep -q '^IR drop VDD  *miss' $(CHECKS)/selftest_targets/shared_tool_fail.txt
+	! ( export TARGET_PENDING=$(TARGET_CASE)/pending_tool TARGET_STAND_INS="slice_pin_antennas $(CHECKS)/selftest_targets/no_stand_in.txt"; \
+	    $(call target_run,$(CHECKS)/selftest_targets/shared_tool_missing.txt,shared,,,$(TARGET_CASE)/slice_report.json,$(TARGET_CASE)/top_report.json,$(TARGET_CASE)/flat_func_slow.txt) )
+	grep -q '^slice pin antennas  *FAIL  stand-in report .* is missing or empty$$' $(CHECKS)/selftest_targets/shared_tool_missing.txt
 
 # ALL CHECKS
-checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-targets
+checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-block-antennas check-targets
 checks-selftest: check-scan-selftest check-four-state-selftest check-rules-selftest check-flat-timing-selftest \
-    check-targets-selftest
+    check-block-antennas-selftest check-targets-selftest
 
 .PHONY: checks checks-selftest check-scan-slice check-scan-top check-scan-selftest check-four-state \
     check-four-state-selftest check-rules check-rules-selftest check-flat-timing check-flat-timing-selftest \
-    check-targets check-targets-selftest
+    check-block-antennas check-block-antennas-selftest check-targets check-targets-selftest

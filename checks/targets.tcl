@@ -3,16 +3,24 @@ set step $::env(TARGET_STEP)
 set report [open $::env(TARGET_REPORT) w]
 set failures 0
 set listed_misses 0
+set tool_passes 0
 
 # PENDING TARGETS
 # A miss that signoff/pending lists under the target's name, with underscores for spaces, is reported as
 # a listed miss and does not fail the step. A listed target that is met fails, since its row must go.
+# A row whose reason starts with 'tool:' stands for a fault of the sign-off command and is judged by its
+# stand-in check in the shared step instead.
 set pending_path [expr {[info exists ::env(TARGET_PENDING)] ? $::env(TARGET_PENDING) : "signoff/pending"}]
 set pending [dict create]
+set tool_rows [dict create]
 set file [open $pending_path]
 foreach line [split [read $file] \n] {
-    if {[regexp {^([^\s:#]+)\s+\S} $line -> key]} {
-        dict set pending $key 1
+    if {[regexp {^([^\s:#]+)\s+(\S.*)$} $line -> key reason]} {
+        if {[string match tool:* $reason]} {
+            dict set tool_rows $key $reason
+        } else {
+            dict set pending $key 1
+        }
     }
 }
 close $file
@@ -177,8 +185,53 @@ if {$step eq "shared"} {
     }
 }
 
+# FAULTS OF THE SIGN-OFF COMMAND
+# TARGET_STAND_INS pairs each tool row's key with its stand-in's report, whose last line is the verdict
+# (NAME PASS, or NAME FAIL with the reason). The row stays while the stand-in passes; a stand-in that
+# fails, or whose report is missing or has no verdict, fails the step.
+if {$step eq "shared"} {
+    set stand_ins [expr {[info exists ::env(TARGET_STAND_INS)] ? $::env(TARGET_STAND_INS) : {}}]
+    if {[llength $stand_ins] % 2} {
+        error "TARGET_STAND_INS is not a list of keys and reports: $stand_ins"
+    }
+    foreach key [lsort [dict keys $tool_rows]] {
+        set name [string map {_ " "} $key]
+        set path [expr {[dict exists $stand_ins $key] ? [dict get $stand_ins $key] : ""}]
+        if {$path eq ""} {
+            set status FAIL
+            set text "no stand-in report given for the tool row in $pending_path"
+        } elseif {![file exists $path] || [file size $path] == 0} {
+            set status FAIL
+            set text "stand-in report $path is missing or empty"
+        } else {
+            set file [open $path]
+            set lines [lmap line [split [read $file] \n] {expr {[string trim $line] eq "" ? [continue] : $line}}]
+            close $file
+            set verdicts [lmap line $lines {expr {[regexp {^[A-Z][A-Z -]* (PASS|FAIL)(: .*)?$} $line] ? $line : [continue]}}]
+            if {[llength $verdicts] != 1 || [lindex $verdicts 0] ne [lindex $lines end]} {
+                set status FAIL
+                set text "stand-in report $path has no verdict as its last line"
+            } elseif {[regexp {^[A-Z][A-Z -]* PASS$} [lindex $verdicts 0]]} {
+                set status tool
+                set text "stand-in [lindex $verdicts 0] ($path); the sign-off command's fault stays listed in $pending_path"
+                incr tool_passes
+            } else {
+                set status FAIL
+                set text "stand-in [lindex $verdicts 0] ($path)"
+            }
+        }
+        if {$status eq "FAIL"} {
+            incr failures
+        }
+        puts $report [format "%-24s %s  %s" $name $status $text]
+    }
+}
+
 if {$listed_misses} {
     puts $report "targets missed and listed in $pending_path: $listed_misses"
+}
+if {$tool_passes} {
+    puts $report "sign-off faults listed in $pending_path with passing stand-ins: $tool_passes"
 }
 close $report
 set file [open $::env(TARGET_REPORT)]

@@ -1,4 +1,7 @@
 # UTILIZATION AND SHAPE
+# The outline comes in whole rows, so 56% is met within one row's share of it. A miss that signoff/pending
+# lists as slice_utilization is a listed miss, and a met target that is still listed fails, since its
+# row must go. Rows whose reason starts with 'tool:' are judged elsewhere.
 set cell_area 0.0
 foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -7,8 +10,33 @@ foreach inst [concat $cells $macros] {
 set core_width [to_microns [$core dx]]
 set core_height [to_microns [$core dy]]
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-verdict "utilization" [expr {abs($utilization - 0.56) <= 0.04}] \
-    [format "%.1f%% of the core, cells and SRAMs, target 56%% within 4 points" [expr {100 * $utilization}]]
+set rows [$block getRows]
+if {![llength $rows]} {
+    error "[$block getName] has no rows"
+}
+set row_count [expr {round($core_height / [to_microns [[[lindex $rows 0] getSite] getHeight]])}]
+set row_share [expr {0.56 / $row_count}]
+
+set pending_path [expr {[info exists ::env(TARGET_PENDING)] ? $::env(TARGET_PENDING) : "signoff/pending"}]
+set listed 0
+set file [open $pending_path]
+foreach line [split [read $file] \n] {
+    if {[regexp {^slice_utilization\s+(\S.*)$} $line -> reason] && ![string match tool:* $reason]} {
+        set listed 1
+    }
+}
+close $file
+
+set met [expr {abs($utilization - 0.56) <= $row_share}]
+set text [format "%.2f%% of the core, cells and SRAMs, target 56%% within one row's share (%.2f points of %d rows)" \
+    [expr {100 * $utilization}] [expr {100 * $row_share}] $row_count]
+if {$met && $listed} {
+    verdict "utilization" 0 "$text (met, but still listed in $pending_path)"
+} elseif {!$met && $listed} {
+    puts [format "%-22s %s  %s" "utilization" miss "$text (listed in $pending_path)"]
+} else {
+    verdict "utilization" $met $text
+}
 verdict "core shape" [expr {abs($core_width / $core_height - 1.5) <= 0.02}] \
     [format "%.2f x %.2f um, %.3f:1" $core_width $core_height [expr {$core_width / $core_height}]]
 
