@@ -39,7 +39,7 @@ set classes {
     tree_delay        clock     {tree delay buffers}
     tree_dummy        clock     {tree dummy loads}
     tree_split        clock     {split leaves and SRAM clock taps (tree stage)}
-    tree_eco          clock     {leaf and clock pin buffers (final ECO)}
+    tree_eco          clock     {leaf, clock pin and alignment cells (final ECO)}
     repair_placement  repair    {buffers of timing-driven global placement}
     repair_design     repair    {repair_design buffers of the repair stage}
     repair_timing     repair    {repair_timing setup buffers (tree stage on)}
@@ -53,6 +53,7 @@ set classes {
     hold_enable       hold      {hold cells, scan enable}
     antenna_block     antenna   {antenna diodes at hardened blocks}
     antenna_router    antenna   {antenna diodes of the router's repair}
+    antenna_pin       antenna   {antenna diodes beside the slice's input pins}
     tie_layout        tie       {tie cells, one per load}
     tie_group         tie       {tie cells of the repair stage, up to 8 pins each}
     other             other     {other (named list)}
@@ -179,6 +180,9 @@ proc cell_class {inst origin} {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
         if {[regexp {^block_diode_[0-9]+$} $name]} {
             return antenna_block
+        }
+        if {[regexp {^pin_diode_} $name]} {
+            return antenna_pin
         }
         return [expr {[regexp {^ANTENNA_[0-9]+$} $name] ? "antenna_router" : ""}]
     }

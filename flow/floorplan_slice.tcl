@@ -38,13 +38,15 @@ foreach inst [concat $pointer_tables $slot_srams] {
 
 # SRAM SIZES AND CHANNELS
 # 20 um of channel for the pointer table, 47 um for pair 1, and pair 0 takes what the column leaves, at
-# least 58 um. Each pair's write registers are kept in its own channel (see WRITE REGISTERS), since they
-# share their inputs and the placer otherwise put pair 1's among pair 0's, whose outputs then crossed
-# both channels. SRAMs that stand back to back keep 1.8 um of p-well between their n-wells (NW.b1),
-# which their outlines reach; each SRAM's supply stripes are offset to its own position (grid_slice.tcl),
-# so no SRAM needs to start on a reservation period.
+# least 45 um. Pair 0 carries about a tenth more wires out of its channel's east end than pair 1 (176
+# against 157 in global routing) and gets about a tenth more height. Each pair's write registers are
+# kept in its own channel (see WRITE REGISTERS), since they share their inputs and the placer otherwise
+# put pair 1's among pair 0's, whose outputs then crossed both channels. SRAMs that stand back to back
+# keep 1.8 um of p-well between their n-wells (NW.b1), which their outlines reach; each SRAM's supply
+# stripes are offset to its own position (grid_slice.tcl), so no SRAM needs to start on a reservation
+# period.
 set pointer_channel 20.0
-set pair_channels {58.0 47.0}
+set pair_channels {45.0 47.0}
 set well_gap 1.8
 set pointer_width [to_microns [[$pointer_table getMaster] getWidth]]
 set pointer_height [to_microns [[$pointer_table getMaster] getHeight]]
@@ -70,13 +72,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# 1.5:1 at 56% of (cells + macros), rounded to whole rows and sites. The SRAM column (the macros and
-# their channels) sets the least height; where it binds, the utilization falls below 56%.
+# 1.5:1 at 56% of (cells + macros) at placement, rounded to whole rows and sites. The buffers and sizing
+# of the placement's repairs add about 7% to the netlist's cell area by then (281,241 to 301,644 um2),
+# so the area counts them. The SRAM column (the macros and their channels) sets the least height; where
+# it binds, the utilization falls below 56%.
+set placement_growth 1.07
 set utilization 0.56
 set aspect 1.5
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
 set column_height [expr {$pointer_channel + $pointer_height + 4 * $slot_height + [lindex $pair_channels 0] + \
     [lindex $pair_channels 1] + 2 * $well_gap}]
 set area_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]

@@ -54,6 +54,77 @@ pdngen
 remove_rail_stacks {VDD VSS}
 stack_and_stitch_rails {VDD VSS}
 
+# PIN DIODES
+# Each data input gets an antenna diode at the east end of the row beside its pin, fixed before placement,
+# so that diffusion joins the pin's net on the pin's own layer. The top's wire joins the slice's metal on
+# the pin, and the top's antenna check adds the two over the pin's gate area: in release 1.1 the slice's
+# own Metal3 from lpdu_data[35] to its first gate was 37.5 um2 against 0.109 um2 of gate, with a diode
+# that only Metal4 reached. Two pins share a row at most, since the pin pitch exceeds half a row. A place
+# that a supply stack or stitch crosses above Metal1 is passed over, since the placer could not move the
+# diode off it.
+set db [ord::get_db]
+set diode_master [$db findMaster sg13g2_antennanp]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set supply_boxes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} {
+                lappend supply_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+proc crosses_supply {x_min y_min x_max y_max} {
+    foreach box $::supply_boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$box_x_min < $x_max && $box_x_max > $x_min && $box_y_min < $y_max && $box_y_max > $y_min} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set row_east [dict create]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in {clk ring_clk}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set beside NULL
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$pin_y >= [$row_box yMin] && $pin_y < [$row_box yMax] && ($beside eq "NULL" || [$row_box xMax] > [[$beside getBBox] xMax])} {
+            set beside $row
+        }
+    }
+    if {$beside eq "NULL"} {
+        error "no row beside input pin $port"
+    }
+    set row_box [$beside getBBox]
+    set row_name [$beside getName]
+    set x [expr {([dict exists $row_east $row_name] ? [dict get $row_east $row_name] : [$row_box xMax]) - [$diode_master getWidth]}]
+    while {[crosses_supply $x [$row_box yMin] [expr {$x + [$diode_master getWidth]}] [$row_box yMax]]} {
+        set x [expr {$x - $site_width}]
+        if {[$row_box xMax] - $x > [to_dbu 30.0]} {
+            error "no free place for the diode of $port in row $row_name"
+        }
+    }
+    dict set row_east $row_name $x
+    set diode [odb::dbInst_create $block $diode_master pin_diode_[string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]]
+    $diode setOrient [$beside getOrient]
+    $diode setLocation $x [$row_box yMin]
+    $diode setPlacementStatus FIRM
+    [$diode findITerm A] connect [$bterm getNet]
+    incr diodes
+}
+global_connect
+puts "Pin diodes: $diodes"
+
 # CHECKS
 foreach net {VDD VSS} {
     check_power_grid -net $net
