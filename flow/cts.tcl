@@ -1,6 +1,7 @@
 source flow/metal5_rule.tcl
 source flow/stage_checks.tcl
 source flow/read_layout.tcl
+source flow/port_registers.tcl
 
 # The tree is built and timing repaired in OpenROAD. The router's own estimates lead nets in the SRAM
 # channels round the column: its tree of the slice came out with 5.0 to 7.5 ns of latency, 2.5 ns of
@@ -326,22 +327,6 @@ read_constraints
 # come off the root end of that chain, or are added there, until the top's port registers arrive, on
 # average, when the blocks' own do (the block's clock pin plus the mean latency of its port registers,
 # from its view).
-proc port_register_clock_pins {cells} {
-    set pins {}
-    foreach cell $cells {
-        foreach pin [get_pins -quiet -of_objects $cell] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # On the first gated layouts the top's port registers read 0.06 ns earlier once extracted than here,
 # while the blocks' clock pins read the same, so the top's registers aim that much later.
 set ::extraction_lead 0.06
@@ -678,26 +663,6 @@ proc balance_block_clocks {blocks} {
 # registers on both sides of a slice port must meet within 0.30 ns. The port registers are brought
 # towards the latest of them: a leaf buffer whose latest port register comes more than 0.1 ns before
 # that gets a buf_2 ahead of it, round by round, while the buf_2's delay does not take it past.
-proc block_port_register_pins {blocks} {
-    set pins [dict create]
-    foreach inst $blocks {
-        foreach pin [get_pins [$inst getName]/*] {
-            if {[regexp {^(clk|ring_|rst_n|scan_|test_mode)} [file tail [get_full_name $pin]]]} {
-                continue
-            }
-            if {[get_property $pin direction] eq "input"} {
-                set cells [get_fanin -to $pin -startpoints_only -flat -only_cells]
-            } else {
-                set cells [get_fanout -from $pin -endpoints_only -flat -only_cells]
-            }
-            foreach clock_pin [port_register_clock_pins $cells] {
-                dict set pins [get_full_name $clock_pin] $clock_pin
-            }
-        }
-    }
-    return [dict values $pins]
-}
-
 proc delay_early_leaves {pins} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -759,24 +724,6 @@ proc delay_early_leaves {pins} {
 # late, so the estimates' error is as large as half a driver's delay (0.13 ns). A gate whose port
 # registers arrive, on average, after the free port registers' mean moves its clock input to the net
 # above its driver, while that net has room for one more load; each move takes one driver's delay off.
-proc level_port_register_pins {} {
-    set pins [dict create]
-    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-        if {[regexp {^(clk|ring_|rst_n|scan_|test_mode)} [get_full_name $port]]} {
-            continue
-        }
-        if {[get_property $port direction] eq "input"} {
-            set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
-        } else {
-            set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
-        }
-        foreach pin [port_register_clock_pins $cells] {
-            dict set pins [get_full_name $pin] $pin
-        }
-    }
-    return [dict values $pins]
-}
-
 proc net_driver {net} {
     return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
 }

@@ -800,6 +800,333 @@ route_edits
 report_leaves
 extract_again
 
+# PORT REGISTER ALIGNMENT
+# The registers on both sides of a slice port must meet within the spine's transfer budget of 0.30 ns.
+# The tree was balanced on placement estimates, and on the extracted routes of release 1.1 the port
+# registers spread over 0.22 ns in the slice and 0.28 ns at the top, while the top's alignment with the
+# slices, also made on estimates, was 0.12 ns off. The clock pins under one leaf arrive within a few
+# picoseconds of each other, so the leaves are aligned here, on the extracted routes at the slow corner.
+# Port registers get leaves of their own first: a leaf that also drives other registers hands its port
+# registers to a new leaf on the same net above, so that a delay for them leaves the others alone (at the
+# top, delaying such shared leaves moved the ACK output registers and cost their outputs 0.17 ns). A port
+# register on a clock gate's net or on a net that also feeds the tree gets a buffer of its own instead.
+# Every group that comes earlier than the aim by more than the tolerance then gets a delay cell ahead of
+# its clock input, chosen by the gap, and later rounds change that cell by the gain measured on the new
+# routes, or add another. The aim lies a little below the latest group, which bounds the spread and the
+# delay added. At the top each slice is one more group, its clock pin with the middle of its view's
+# latency range, aimed at the middle of the top's own port registers.
+source flow/port_registers.tcl
+set hardened_blocks [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
+}]
+set align_tolerance 0.02
+set align_headroom 0.05
+set align_rounds 5
+
+# Delay cells by the gain that they gave ahead of a leaf in the first gated layouts, the largest last;
+# each level measures its own in the first round. A single register's cell drives its clock pin, so it
+# is a buffer.
+set delay_ladder {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set buffer_ladder {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2}
+set delay_gain [dict create sg13g2_buf_8 0.06 sg13g2_buf_4 0.09 sg13g2_buf_1 0.12 sg13g2_buf_2 0.14 \
+    sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.35]
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no connected clock input"
+}
+
+proc is_clock_gate {inst} {
+    return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    return [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+}
+
+# The port register clock pins by the net that clocks them, each as {database pin, timer pin}.
+proc port_registers_by_net {} {
+    set pins [expr {[llength $::hardened_blocks] ? [block_port_register_pins $::hardened_blocks] : [level_port_register_pins]}]
+    set by_net [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend by_net [$iterm getNet] [list $iterm $pin]
+    }
+    return $by_net
+}
+
+# Port registers that share a buffer leaf with other registers move to a new leaf of the same master on
+# the net above it, placed at their middle, where that net has room; returns the leaves made.
+proc split_port_leaves {} {
+    set block [ord::get_db_block]
+    set made 0
+    dict for {net entries} [port_registers_by_net] {
+        set iterms [lmap entry $entries {lindex $entry 0}]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer $driver] || [feeds_tree $net]} {
+            continue
+        }
+        if {[input_loads $net] == [llength $iterms]} {
+            continue
+        }
+        set above [[clock_input $driver] getNet]
+        if {[input_loads $above] >= 8} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        set label [name_label [$driver getName]]
+        set leaf [new_buffer [$driver getMaster] clock_leaf_port_$label $x $y]
+        place_near $leaf $x $y
+        set output [odb::dbNet_create $block [unused_name ${label}_port_clock]]
+        $output setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$leaf findITerm A] connect $above
+        [$leaf findITerm X] connect $output
+        incr made
+    }
+    return $made
+}
+
+# The groups to align, each as {kind object pins}: a leaf cell with the port register clock pins that it
+# drives, a single port register, or a slice with its clock pin.
+proc alignment_groups {} {
+    set groups [dict create]
+    dict for {net entries} [port_registers_by_net] {
+        set driver [net_driver $net]
+        if {$driver eq "" || !([is_buffer $driver] || [is_clock_gate $driver])} {
+            error "port register [get_full_name [lindex $entries 0 1]] is not driven by a clock buffer or gate"
+        }
+        if {![feeds_tree $net] && [input_loads $net] == [llength $entries]} {
+            dict set groups $driver [list leaf $driver [lmap entry $entries {lindex $entry 1}]]
+        } else {
+            foreach entry $entries {
+                lassign $entry iterm pin
+                dict set groups $iterm [list register $iterm [list $pin]]
+            }
+        }
+    }
+    foreach inst $::hardened_blocks {
+        dict set groups $inst [list block $inst [list [get_pins [$inst getName]/clk]]]
+    }
+    return $groups
+}
+
+# A group's arrival: its latest port register, or for a slice its clock pin plus the middle of the latency
+# range of its view.
+proc group_arrival {group} {
+    lassign $group kind object pins
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [expr {$kind eq "block" ? $latest + $::block_latency_middle : $latest}]
+}
+
+proc group_name {group} {
+    lassign $group kind object
+    return [expr {$kind eq "register" ? "[[$object getInst] getName]/[[$object getMTerm] getName]" : [$object getName]}]
+}
+
+# The pin that a group's delay cell goes ahead of: the leaf's clock input, the clock input of the driver
+# of a slice's clock pin, or a single register's own clock pin.
+proc delay_input {group} {
+    lassign $group kind object
+    if {$kind eq "leaf"} {
+        return [clock_input $object]
+    }
+    if {$kind eq "block"} {
+        return [clock_input [net_driver [[$object findITerm clk] getNet]]]
+    }
+    return $object
+}
+
+proc insert_delay {group master_name} {
+    set block [ord::get_db_block]
+    set input [delay_input $group]
+    lassign [$input getAvgXY] found x y
+    set label [name_label [group_name $group]]
+    set cell [new_buffer [[ord::get_db] findMaster $master_name] clock_leaf_delay_$label $x $y]
+    place_near $cell $x $y
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block [unused_name ${label}_clock_delay]]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    return $cell
+}
+
+# The ladder member whose expected gain comes nearest to a wanted one.
+proc nearest_rung {ladder wanted} {
+    set best ""
+    foreach master $ladder {
+        set error [expr {abs([dict get $::delay_gain $master] - $wanted)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# The aim of each group: a little below the latest of the level's own groups, and for a slice the
+# middle of the range that the level's own groups will then take.
+proc group_aims {groups arrivals} {
+    set own [dict filter $arrivals script {key arrival} {expr {[lindex [dict get $groups $key] 0] ne "block"}}]
+    set aim [expr {[tcl::mathfunc::max {*}[dict values $own]] - $::align_headroom}]
+    set block_aim [expr {$aim + ($::align_headroom - $::align_tolerance) / 2}]
+    set blocks [dict filter $arrivals script {key arrival} {expr {[lindex [dict get $groups $key] 0] eq "block"}}]
+    if {[dict size $blocks] && [tcl::mathfunc::max {*}[dict values $blocks]] > $block_aim + $::align_tolerance} {
+        set shift [expr {[tcl::mathfunc::max {*}[dict values $blocks]] - $block_aim - $::align_tolerance}]
+        set aim [expr {$aim + $shift}]
+        set block_aim [expr {$block_aim + $shift}]
+    }
+    return [dict map {key group} $groups {expr {[lindex $group 0] eq "block" ? $block_aim : $aim}}]
+}
+
+if {[llength $hardened_blocks]} {
+    set file [open $::env(BLOCK_LATENCY)]
+    set text [read $file]
+    close $file
+    if {![regexp {port_register_latency [0-9.]+ ns over [0-9]+ clock pins, from ([0-9.]+) to ([0-9.]+)} $text -> block_latency_earliest block_latency_latest]} {
+        error "$::env(BLOCK_LATENCY) gives no port register latency range"
+    }
+    set block_latency_middle [expr {($block_latency_earliest + $block_latency_latest) / 2}]
+}
+
+proc arrival_spread {groups arrivals} {
+    set values {}
+    dict for {key arrival} $arrivals {
+        if {[lindex [dict get $groups $key] 0] eq "block"} {
+            lappend values [expr {$arrival - ($::block_latency_latest - $::block_latency_earliest) / 2}] [expr {$arrival + ($::block_latency_latest - $::block_latency_earliest) / 2}]
+        } else {
+            lappend values $arrival
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+if {![llength $hardened_blocks]} {
+    set block_latency_earliest 0
+    set block_latency_latest 0
+}
+
+start_edits
+build_occupancy
+puts "Port register alignment: [split_port_leaves] leaves of their own for port registers on shared leaves"
+route_edits
+extract_again
+
+set groups [alignment_groups]
+set arrivals [dict map {key group} $groups {group_arrival $group}]
+set aims [group_aims $groups $arrivals]
+set spread_before [arrival_spread $groups $arrivals]
+set delays [dict create]
+set swaps [dict create]
+set settled [dict create]
+puts [format "Port register alignment: %d groups (%d leaves, %d single registers, %d blocks), spread %.3f ns" \
+    [dict size $groups] {*}[lmap kind {leaf register block} {llength [dict keys [dict filter $groups script {key group} {expr {[lindex $group 0] eq $kind}}]]}] $spread_before]
+for {set round 1} {$round <= $align_rounds} {incr round} {
+    start_edits
+    build_occupancy
+    set inserted 0
+    set changed 0
+    set added_cells {}
+
+    # a change of the last round that took its group further from the aim is undone, and the group is
+    # left as it then stands
+    dict for {key change} $swaps {
+        lassign $change cell master before
+        if {abs([dict get $aims $key] - [dict get $arrivals $key]) > abs([dict get $aims $key] - $before) + 0.005} {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            dict set settled $key 1
+            incr changed
+        }
+    }
+    set swaps [dict create]
+    dict for {key group} $groups {
+        set gap [expr {[dict get $aims $key] - [dict get $arrivals $key]}]
+        set ladder [expr {[lindex $group 0] eq "register" ? $::buffer_ladder : $::delay_ladder}]
+        if {[dict exists $settled $key]} {
+            continue
+        }
+        if {[dict exists $delays $key]} {
+            # the last cell of the group's chain takes the rest of the gap; a second cell is added in
+            # the second round at the latest
+            set cell [lindex [dict get $delays $key] end]
+            set master [[$cell getMaster] getName]
+            if {abs($gap) <= $align_tolerance} {
+                continue
+            }
+            set wanted [expr {[dict get $::delay_gain $master] + $gap}]
+            set last [lindex $ladder end]
+            if {$round <= 2 && $wanted > [dict get $::delay_gain $last] + $align_tolerance} {
+                if {$master ne $last} {
+                    $cell swapMaster [[ord::get_db] findMaster $last]
+                }
+                set rest [expr {$wanted - [dict get $::delay_gain $last]}]
+                dict lappend delays $key [insert_delay $group [nearest_rung $ladder $rest]]
+                incr inserted
+            } else {
+                set rung [nearest_rung $ladder $wanted]
+                if {$rung ne $master} {
+                    dict set swaps $key [list $cell $master [dict get $arrivals $key]]
+                    $cell swapMaster [[ord::get_db] findMaster $rung]
+                    incr changed
+                }
+            }
+        } elseif {$round <= 2 && $gap > $align_tolerance} {
+            set cell [insert_delay $group [nearest_rung $ladder [expr {min($gap, [dict get $::delay_gain [lindex $ladder end]])}]]]
+            dict set delays $key [list $cell]
+            lappend added_cells $cell
+            incr inserted
+        }
+    }
+    if {!$inserted && !$changed} {
+        break
+    }
+    route_edits
+    extract_again
+
+    # the gains of the cells that this round added alone are measured on the new routes and taken, by
+    # their median, for the next round's choice
+    set gains [dict create]
+    set new_arrivals [dict map {key group} $groups {group_arrival $group}]
+    dict for {key cells} $delays {
+        if {[llength $cells] == 1 && [lindex $cells 0] in $added_cells} {
+            set master [[[lindex $cells 0] getMaster] getName]
+            dict lappend gains $master [expr {[dict get $new_arrivals $key] - [dict get $arrivals $key]}]
+        }
+    }
+    dict for {master measured} $gains {
+        if {[llength $measured] >= 3} {
+            set sorted [lsort -real $measured]
+            dict set delay_gain $master [lindex $sorted [expr {[llength $sorted] / 2}]]
+            puts [format "Port register alignment: %s gains %.3f ns (median of %d)" $master [dict get $delay_gain $master] [llength $measured]]
+        }
+    }
+    set arrivals $new_arrivals
+    set order [lsort -real -stride 2 -index 1 $arrivals]
+    puts [format "Port register alignment round %d: %d delay cells added, %d changed; spread %.3f ns, earliest %s at %.3f, latest %s at %.3f" \
+        $round $inserted $changed [arrival_spread $groups $arrivals] [group_name [dict get $groups [lindex $order 0]]] [lindex $order 1] \
+        [group_name [dict get $groups [lindex $order end-1]]] [lindex $order end]]
+}
+puts [format "Port register alignment: %d delay cells ahead of %d groups; spread %.3f ns, %.3f before" \
+    [llength [concat {*}[dict values $delays]]] [dict size $delays] [arrival_spread $groups $arrivals] $spread_before]
+
 # HOLD
 # The moved leaves shift their registers' clocks, so hold is timed again at the fast corner on the
 # extracted ECO route and repaired with the margin of the earlier rounds.
@@ -825,9 +1152,6 @@ if {[lindex [corner_slacks] 2] < 0.05} {
 # Each output of a level with hardened blocks whose hold slack is under the margin plus a fifth of
 # the top registers' mean latency at the fast corner has the buffer that drives it alone replaced by
 # the smallest delay cell that covers it. Their setup has over 3 ns to spare.
-set hardened_blocks [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SRAM_MACROS) ? $inst : [continue]}
-}]
 if {[llength $hardened_blocks]} {
     set latencies {}
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {

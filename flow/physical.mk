@@ -57,7 +57,7 @@ $(eval $(call equivalence_rule,arq_slice,$(BUILD)/arq_slice/5_global.v,global))
 # $(call check_rule,LEVEL,STAGE,PLACED) holds build/LEVEL/STAGE.odb to the floorplan and scan targets,
 # and its legal cells and stitched scan chains too where PLACED is given.
 define check_rule
-$(BUILD)/$(1)/$(2).checked: $(call content_stamp,$(1).$(2).check,$(BUILD)/$(1)/$(2).odb flow/checks/floorplan_check.tcl flow/checks/slice_targets.tcl flow/checks/top_targets.tcl flow/metal5_rule.tcl,RUN_PNR)
+$(BUILD)/$(1)/$(2).checked: $(call content_stamp,$(1).$(2).check,$(BUILD)/$(1)/$(2).odb flow/checks/floorplan_check.tcl flow/checks/slice_targets.tcl flow/checks/top_targets.tcl flow/metal5_rule.tcl signoff/pending,RUN_PNR)
 	LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/$(2).odb $(if $(3),CHECK_PLACED=1) \
 	$(RUN_PNR) -log $(BUILD)/$(1)/$(2).check.log flow/checks/floorplan_check.tcl
 	touch $$@
@@ -165,7 +165,7 @@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(call content_stamp,$(1).$(2),
 endef
 
 define route_rules
-$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def flow/scan_order.tcl $(BLOCK_LATENCY_$(1)),RUN_OPENROAD,BLOCK_LATENCY="$(BLOCK_LATENCY_$(1))"))
+$(eval $(call route_stage_rule,$(1),9_cts,cts,$(BUILD)/$(1)/8_place.def flow/scan_order.tcl flow/port_registers.tcl $(BLOCK_LATENCY_$(1)),RUN_OPENROAD,BLOCK_LATENCY="$(BLOCK_LATENCY_$(1))"))
 $(eval $(call route_stage_rule,$(1),10_groute,route_global,$(BUILD)/$(1)/9_cts.def $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),11_route,route_detail,$(BUILD)/$(1)/10_groute.odb $(ROUTE_LAYER_SCRIPTS),RUN_PNR))
 $(eval $(call route_stage_rule,$(1),12_eco,eco_timing,$(BUILD)/$(1)/11_route.def,RUN_OPENROAD,ECO_FROM=11_route ECO_TO=12_eco ROUTE_CORNERS=fast))
