@@ -233,7 +233,7 @@ proc cell_class {inst origin} {
         if {[regexp {^clkload[0-9]+$} $name]} {
             return [expr {[output_net $inst] eq "NULL" ? "tree_dummy" : ""}]
         }
-        if {[regexp {^delaybuf_[0-9]+_|^port_delay_[0-9]+$} $name]} {
+        if {[regexp {^delaybuf_[0-9]+_|^port_delay_[0-9]+$|^u_slice[0-9]+_clock_delay_[0-9]+$} $name]} {
             return [expr {[drives_clock $inst] ? "tree_delay" : ""}]
         }
         if {[regexp {^clkbuf_} $name]} {
