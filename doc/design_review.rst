@@ -233,3 +233,34 @@ or layout run that covers it.
      - scan shift through every chain (``make checks``)
      - passes: scan shift through all nine chains at both levels (release
        1.1)
+   * - The sign-off's antenna check at the top counts a slice input's gate
+       area from the abstract but not the slice's own metal on the pin,
+       which the merged GDS holds, so a gate inside a slice can pass the
+       check over the kit's ratio: the router's check of the 1.1 top found
+       4 nets into slice inputs over 200 (``lpdu_data[35]`` at 346.26).
+     - serious
+     - Each slice data input has an antenna diode beside its pin, joined by
+       the slice's own wire, so that the top's metal on the pin has room
+       under the ratio; the router's check of the top's final routes, with
+       the slice's pin metal from its abstract, stands in for the sign-off
+       and fails on any net over the ratio (``make check-block-antennas``,
+       a ``tool:`` row in signoff/pending).
+     - the stand-in in ``make checks`` and its case in ``make
+       checks-selftest`` (runs/30-slice-pin-antennas.rst)
+     - passes: 0 nets over the ratio on the 1.2 layouts, worst at a slice
+       pin 172.18 against 200 (runs/30-slice-pin-antennas.rst); the
+       sign-off's own check still leaves the slice's metal out
+   * - The top aligns its port registers with the slices' on placement
+       estimates, which extraction moves by up to 0.12 ns, and the slice's
+       port registers share clustered leaves with other registers: the flat
+       skew of the port registers of both levels was 0.371 ns at the slow
+       corner against the transfer budget of 0.30 ns.
+     - serious
+     - The final ECO gives port registers leaves of their own and aligns
+       them on the routed and extracted database at both levels, with the
+       slices' latency from their extracted view.
+     - flat timing at three corners and the targets script (``make
+       checks``); the run without the alignment
+       (runs/31-port-register-alignment.rst)
+     - passes: flat skew 0.283 / 0.150 / 0.115 ns at slow / typical / fast
+       on the 1.2 layouts (runs/31-port-register-alignment.rst)

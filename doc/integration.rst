@@ -14,17 +14,29 @@ What the ports and registers do is specified in the interface specification
 the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
 block and what the block needs from the chip.
 
-Unless a table says otherwise, figures come from the release run of 1.1:
+Unless a table says otherwise, figures come from the release run of 1.2:
 the whole sign-off of each level with the release bars and the project's
-checks, from a clean checkout (runs/29, "the release layouts of 1.1" below).
-Release 1.1 adds clock gates at both levels and a clock tree with clustered
-sinks, takes the top's blanket antenna diodes out and cuts the SRAM edge
-strip from the slice's rows. Both levels give SIGNOFF PASS with the release
-bars. The rule report is clean and the project's checks pass, with two
-misses listed in signoff/pending: the slice's utilization at placement is
-55.21% against the specification's 56%, on an outline that meets its
-die-area goal, and the flat port register skew at the slow corner is
-0.371 ns against 0.30 ns (see `Clock latency and skew`_).
+checks, from a clean checkout of commit 1e984bf (runs/33, "the release
+layouts of 1.2" below). Release 1.2 keeps the clock gates and the clustered
+clock tree of 1.1. It adds an antenna diode beside each slice input other
+than the clocks (runs/30), aligns the port registers of both levels on the
+extracted routes in the final ECO (runs/31) and builds the slice's SRAM
+column on 282 rows, so that the slice and the top are smaller (runs/32).
+
+The two misses of 1.1 are met. The slice's utilization at placement is
+56.04% against the specification's 56% (55.21% at 1.1), and the flat port
+register skew at the slow corner is 0.283 ns against 0.30 ns (0.371 ns at
+1.1, see `Clock latency and skew`_). The rule report is clean and the
+project's checks pass. signoff/pending now holds a single row, the
+antennas at the slice pins, which is a fault of the sign-off command with a
+stand-in check that passes (see `Hand-off views`_).
+
+In this run every check of both sign-offs passes except the record check,
+which compares the run's figures with those recorded in runs/signoff.csv,
+still 1.1's. It fails on the power of both levels, the slice's excepted
+endpoints and the top's wire length. At the top the levels check fails as
+well, since it reads the slice's verdict, so the run ends in SIGNOFF FAIL
+at both levels.
 
 Hand-off views
 --------------
@@ -94,8 +106,9 @@ Some properties of the views that the chip team will meet:
   antenna check; the sign-off counts a pin's gate the same way.
 - The layouts hold filler cells but no metal fill. Density fill is left to
   the chip, whose fill then covers the block's outline too. The density
-  figures below are of release 1.0's GDS (runs/24); ``make density`` was not
-  run on the 1.1 layouts, whose top is narrower and whose cells differ. The
+  figures below are of release 1.0's GDS (runs/24). ``make density`` was run
+  on neither the 1.1 nor the 1.2 layouts, whose top is narrower and whose
+  cells differ, so these figures are not yet measured at 1.2. The
   sign-off's DRC with the kit's density rules, on the GDS files with the
   SRAMs' layout and, at the top, the slices' merged in, failed only minimum
   rules: global Activ 32.2%, Metal1 26.1%, Metal2 to Metal4 20.2 to 20.9%,
@@ -104,41 +117,65 @@ Some properties of the views that the chip team will meet:
   lowest window at the top was 19.8% on Metal1 and 3.7% on Metal5. No layer
   and no window was over a maximum, so fill alone brought every layer into
   range; Metal5 needed the most.
-- Sign-off's DRC runs 862 of the kit's rules on the slice and its 590 main
-  rules on the top, each level with the level below as a black box (the
-  SRAMs are the kit's). Neither finds a violation on the release layouts of
-  1.1. The density rules are left out of those runs and stand apart, as above.
-- Antennas are judged by the sign-off's antenna check on each routed level,
-  which passes at both (no net over a rule). The project no longer keeps a
-  check of its own. The top holds 12 diodes, all from the router's repair
-  (5 after global routing, 7 in the final ECO's routes), and none beside a
-  slice pin, since no row lies within the slices' 20 um halo. The 1,108
-  diodes that 1.0 put beside every slice pin are gone (runs/27). The slice
-  holds 14, also from the repair.
-- The router's own check at the top still counts four nets over the ratio of
-  200, all into slice inputs: ``lpdu_data[34]`` and ``lpdu_data[35]`` of
-  slices 1 to 3, at 209 and 346 on Metal3. That check adds the slice's own
-  Metal3 on the pin (ANTENNAPARTIALMETALAREA in the slice's LEF, 22.6 and
-  37.5 um2 on a gate of 0.109 um2), which alone gives 207 and 344. The
-  sign-off's check leaves the slice's metal out and passes these nets, and
-  the slice's own sign-off passes the slice. A chip antenna check that adds a
-  block's pin metal to the wire outside, as the router does, will report
-  these nets. No check of the merged layout that counts each layer's metal
-  up to the joining of the driver, as the strict check of 1.0 did (runs/23),
-  was run on the 1.1 layouts.
+- Sign-off's DRC runs the kit's 590 main rules on each level, with the level
+  below as a black box (the SRAMs are the kit's). As the sign-off does for a
+  release of over 10,000 cells, the kit's extra rules were not run at either
+  level. Neither level has a violation on the release layouts of 1.2. The
+  density rules are left out of those runs and stand apart, as above.
+- The sign-off's antenna check passes both routed levels (no net over a
+  rule). At the top it counts a slice input as a gate of the area that the
+  slice's abstract gives, but it leaves out the slice's own metal on the pin
+  (ANTENNAPARTIALMETALAREA), which the merged GDS holds. This is listed in
+  signoff/pending as a fault of the sign-off command (runs/30).
+- ``make check-block-antennas`` stands in for it. It is the router's check
+  of the top's final routes with each slice pin's metal and diode area taken
+  from the slice's abstract, and it fails on any net over the ratio. On the
+  release layouts of 1.1 it found 4 nets over the ratio of 200, all into
+  slice inputs on Metal3: ``lpdu_data[34]`` at 209.23 and ``lpdu_data[35]``
+  at 346.26, of slices 1 to 3 (runs/30). On the release layouts of 1.2 it
+  finds none. It evaluates all 404 slice input pins, on 267 nets, and the
+  worst ratio at a slice pin is 172.18 against 200
+  (``u_slice1/lpdu_data[60]``, Metal3). The worst net into a slice reads
+  182.76 against 200 at the input of a top buffer
+  (build/checks/block_antennas).
+- Each slice holds 99 pin diodes (``sg13g2_antennanp``) and none from the
+  router's repair. One diode stands at the row's east end beside each input
+  other than ``clk`` and ``ring_clk``. On 93 of these inputs the slice's
+  router joins it to the pin, and the slice's abstract gives its diffusion
+  area (ANTENNADIFFAREA). On the other six
+  (``ring_in_data[0]`` to ``ring_in_data[2]``, ``ring_in_frame``,
+  ``scan_en`` and ``test_mode``) the final ECO's port buffer stands between
+  the pin and its diode, so the pin's net reaches only the buffer's gate.
+  The top holds 6 diodes, all from the router's repair after global
+  routing, and none beside a slice pin, since no row lies within the
+  slices' 20 um halo (build/arq_slice/cell_classes.txt and
+  build/arq_top/cell_classes.txt).
+- The chip's antenna check at the block's pins should add the pin metal that
+  the top's LEF gives (ANTENNAPARTIALMETALAREA) to the chip's own wire, as
+  the router does. A check that counts only the gate area, as the sign-off's
+  does at a block pin, leaves the block's share out. No check of the merged
+  layout that counts each layer's metal up to the joining of the driver, as
+  the strict check of 1.0 did (runs/23), was run on the 1.1 or 1.2 layouts.
 
 Outline and pins
 ----------------
 
-``arq_top`` is a rectangle of 3,638.88 x 2,231.04 um, 8,118,487 um2 (read
-from its LEF and DEF and the sign-off's report, the release layouts of 1.1).
-Its height is exactly 1,328 periods of 1.68 um and its width 7,581 sites of
-0.48 um. Inside, two columns of two slices stand about a vertical spine, with
-20.16 um channels between the slices and to the die edge. The floorplan sizes
-the spine from the top's own cells, so the gated top of 1.1 is 29.28 um
-narrower than 1.0's (3,668.16 um). The spine's rows, 318.24 x 2,188.62 um,
-are the top's core in the sign-off's report. Each slice is 1,620.00 x 1,085.28 um, with 284
-rows in its core (read from its LEF).
+``arq_top`` is a rectangle of 3,618.24 x 2,214.24 um, 8,011,652 um2 (read
+from its LEF and DEF and the sign-off's report, the release layouts of 1.2).
+Its height is exactly 1,318 periods of 1.68 um and its width 7,538 sites of
+0.48 um (both sides divided by the period and the site width leave no
+remainder). Inside, two columns of two slices stand about a vertical spine,
+with 20.16 um channels between the slices and to the die edge.
+
+Each slice is 1,608.48 x 1,076.88 um (read from its LEF), with 282 rows in
+its core of 1,598.88 x 1,065.96 um (its DEF). Its sides are also whole
+numbers of periods and sites (641 and 3,351). The slice is 11.52 um narrower
+and 8.40 um lower than at 1.1 (1,620.00 x 1,085.28 um, runs/32), so the top
+is 16.80 um lower than 1.1's (3,638.88 x 2,231.04 um). The floorplan sizes
+the spine's rows from the top's own cells, so on the lower die they are
+2.40 um wider than at 1.1, and the top is 20.64 um narrower in all. The
+spine's rows, 574 rows of 668 sites or 320.64 x 2,169.72 um, are the top's
+core in the sign-off's report and in the DEF's ROW statements.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +187,27 @@ rows in its core (read from its LEF).
    * - ``u_slice0``
      - R0
      - 20.16, 20.16
-     - 1,640.16, 1,105.44
+     - 1,628.64, 1,097.04
    * - ``u_slice1``
      - R0
-     - 20.16, 1,125.60
-     - 1,640.16, 2,210.88
+     - 20.16, 1,117.20
+     - 1,628.64, 2,194.08
    * - spine rows
      -
-     - 1,660.32, 20.79
-     - 1,978.56, 2,209.41
+     - 1,648.80, 20.79
+     - 1,969.44, 2,190.51
    * - ``u_slice2``
      - MY
-     - 1,998.72, 1,125.60
-     - 3,618.72, 2,210.88
+     - 1,989.60, 1,117.20
+     - 3,598.08, 2,194.08
    * - ``u_slice3``
      - MY
-     - 1,998.72, 20.16
-     - 3,618.72, 1,105.44
+     - 1,989.60, 20.16
+     - 3,598.08, 1,097.04
+
+The positions are read from the top's final DEF, the slices from their
+COMPONENTS entries (where MY is written FN) and the spine from its ROW
+statements.
 
 Signal pins
 ~~~~~~~~~~~
@@ -188,43 +229,46 @@ westmost of its bus).
    * - south
      - ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``
      - 4
-     - 1,670.40 to 1,677.60
+     - 1,658.88 to 1,666.08
      - 2.40
    * - south
      - ``ingress_*``
      - 69
-     - 1,682.40 to 1,845.60
+     - 1,670.88 to 1,834.08
      - 2.40
    * - south
      - ``ring_in_*``, ``ring_out_*``
      - 18
-     - 1,850.40 to 1,891.20
+     - 1,838.88 to 1,879.68
      - 2.40
    * - south
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
      - 20
-     - 1,896.00 to 1,941.60
+     - 1,884.48 to 1,930.08
      - 2.40
    * - north
      - ``egress_*``
      - 82
-     - 1,670.40 to 1,825.92
+     - 1,658.88 to 1,814.40
      - 1.92
    * - north
      - ``ack_*``
      - 68
-     - 1,829.76 to 1,958.40
+     - 1,818.24 to 1,946.88
      - 1.92
 
 The 111 south pins and 150 north pins are all the block's signal ports. No
-signal pin stands on the east or west edge.
+signal pin stands on the east or west edge. The centers are those of the
+top's LEF of 1.2, where the spine and so every group lie 11.52 um further
+west than at 1.1.
 
 Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are TopMetal2 stripes, 5.0 um wide, that run east to west
 across the whole die. ``VSS`` has 22 stripes and ``VDD`` 21, each at a pitch
-of 100.8 um, and the two nets alternate 50.4 um apart.
+of 100.8 um, and the two nets alternate 50.4 um apart. The stripes are the
+same as at 1.1, read from the pin shapes of the top's LEF and DEF of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +297,7 @@ included, holds no metal of the block. The chip may route its own nets on
 these tracks across the block.
 
 - Metal5 tracks run east to west at a 0.42 um pitch from the block's origin.
-  The reserved ones lie at y = 1.68 k um, k = 0 to 1,328, 1,329 tracks in
+  The reserved ones lie at y = 1.68 k um, k = 0 to 1,318, 1,319 tracks in
   all.
 - Block metal of every net, supply and pins included, keeps 0.31 um from the
   center of a reserved track (half the 0.20 um minimum wire and the 0.21 um
@@ -275,9 +319,10 @@ meets the block only at its pins, its supply stripes and the reserved
 tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
 itself.
 
-The rule report on the release layouts of 1.1 (runs/29) counts no block
-shape on a reserved track: 134,556 Metal5 shapes in the slice and 101,054 at
-the top (build/checks/rule_report.txt).
+The rule report on the release layouts of 1.2 (runs/33) counts no block
+shape on a reserved track: 130,209 Metal5 shapes in the slice and 100,293 at
+the top (build/checks/rule_report.txt). The top's LEF closes Metal5 with
+1,318 rectangles, one between each two of its 1,319 reserved tracks.
 
 Clocks and port timing
 ----------------------
@@ -307,7 +352,9 @@ Clock gates
 
 From release 1.1 most register groups of ``clk`` run behind clock gates
 (``arq_clock_gate``, an ``sg13g2_slgcp_1``), which is where the power of
-1.1 comes from. Counted in the final netlists of the release layouts of 1.1:
+1.1 comes from. Counted in the final netlists of the release layouts of 1.2,
+with each flop's clock traced back through buffers and delay cells to a gate
+or a clock port, the counts are those of 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +402,9 @@ use, counted from the clock edge as it arrives at a reference register inside
 the block. At each level that is the register whose clock arrival is nearest
 the mean arrival of the level's own registers of that clock, at every corner.
 The slices and clock gates do not count in the mean. In the release
-layouts of 1.1 the reference of ``clk`` is
-``u_ack_builder.g_flow[1].mirror_bitmap[42]`` and that of ``ring_clk`` is
-``ring_delay[12]`` (build/handoff/arq_top_func.sdc).
+layouts of 1.2 the reference of ``clk`` is
+``u_merger.g_slice[2].u_buffer.g_entry[2].beat_q[35]`` and that of
+``ring_clk`` is ``ring_delay[13]`` (build/handoff/arq_top_func.sdc).
 
 .. list-table::
    :header-rows: 1
@@ -441,76 +488,80 @@ Latencies are counted from the block's clock pin.
      - Fast
      - Made by
    * - ``clk``: mean at the top's port registers (629 pins), and range
-     - 2.993 (2.893 to 3.271)
-     - 1.868 (1.802 to 2.056)
-     - 1.263 (1.217 to 1.397)
-     - the views' sessions of the release layouts of 1.1 (runs/29),
+     - 3.446 (3.290 to 3.586)
+     - 2.158 (2.048 to 2.260)
+     - 1.467 (1.385 to 1.551)
+     - the views' sessions of the release layouts of 1.2 (runs/33),
        build/arq_top/arq_top_CORNER.latency
    * - ``clk``: mean at the top's own registers, the budgets' reference
-     - 3.021
-     - 1.885
-     - 1.265
-     - whole sign-off of the release layouts of 1.1 (runs/29)
+     - 3.403
+     - 2.131
+     - 1.441
+     - whole sign-off of the release layouts of 1.2 (runs/33)
    * - ``clk``: skew of the top's port registers from that mean (637 pins)
-     - 0.210
-     - 0.130
-     - 0.088
-     - whole sign-off (runs/29) (at most 0.5; at slow
-       ``u_registers.g_counter[1].count[6]``, 0.21 ns early)
+     - 0.175
+     - 0.120
+     - 0.100
+     - whole sign-off (runs/33) (at most 0.5; at slow
+       ``u_registers.g_counter[1].count[12]``, 0.175 ns early)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
-     - **0.371**
-     - 0.220
-     - 0.156
-     - flat timing of the release layouts of 1.1 (runs/29) (at most 0.30;
-       the slow figure is over and listed in signoff/pending)
+     - 0.283
+     - 0.150
+     - 0.115
+     - flat timing of the release layouts of 1.2 (runs/33) (at most 0.30)
    * - ``clk``: largest insertion delay, flat
-     - 3.418
-     - 2.139
-     - 1.440
-     - flat timing of the release layouts of 1.1 (runs/29), at a register
+     - 3.763
+     - 2.368
+     - 1.608
+     - flat timing of the release layouts of 1.2 (runs/33), at a register
        of the top
    * - ``ring_clk``: mean at the top's own registers
-     - 1.102
-     - 0.702
-     - 0.476
-     - whole sign-off of the release layouts of 1.1 (runs/29)
+     - 1.108
+     - 0.682
+     - 0.443
+     - whole sign-off of the release layouts of 1.2 (runs/33)
    * - ``ring_clk``: skew of the top's ring port registers (18 pins)
-     - 0.055
-     - 0.050
-     - 0.047
-     - whole sign-off of the release layouts of 1.1 (runs/29)
+     - 0.014
+     - 0.008
+     - 0.006
+     - whole sign-off of the release layouts of 1.2 (runs/33)
 
-The slice's own views give 1.8735 ns (slow), 1.1698 ns (typical) and 0.7809
+The slice's own views give 1.9360 ns (slow), 1.2046 ns (typical) and 0.7994
 ns (fast) from its ``clk`` pin to its 243 port registers
-(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.226 ns at the
-slow corner (1.812 to 2.037 ns). From 1.1 the views measure this latency with
+(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.161 ns at the
+slow corner (1.895 to 2.056 ns). From 1.1 the views measure this latency with
 a ``buf_8`` driving the clock pin, as the top's pin buffer does, where 1.0
 took an ideal edge at the pin. The slice's tree delays each leaf whose latest
-port register comes more than 0.1 ns before the latest by ``buf_2`` links,
-and the slice's sign-off puts its port registers within 0.154 ns (slow),
-0.101 ns (typical) and 0.084 ns (fast) of the mean of its registers. The
-top's tree puts a buffer at each slice's clock pin, balances those pins by
+port register comes more than 0.1 ns before the latest by ``buf_2`` links.
+The top's tree puts a buffer at each slice's clock pin, balances those pins by
 ``buf_2`` links, and grows the delay chains ahead of its own port registers
-by ``buf_2`` links until these meet the slices' (runs/28).
+by ``buf_2`` links until these meet the slices' (runs/28). From 1.2 the final
+ECO then aligns the port registers of each level on the routed and extracted
+database. It moves port registers that share a leaf with other registers to
+leaves of their own and adds delay cells chosen by their measured gain, and
+at the top it takes the slices' latency from their extracted slow view
+(runs/31). The slice's sign-off puts its port registers within 0.153 ns
+(slow), 0.109 ns (typical) and 0.099 ns (fast) of the mean of its registers.
 
 The first row is the flow's reading of the late arrival, and the second and
 third are the sign-off's, with its own extraction and the arrival taken
 midway between early and late. In these readings the top's port registers
-come about 0.03 ns (slow) before the mean of all its registers. The budgets
-count from that mean, and the skew check passes against it.
+come about 0.04 ns (slow) after the mean of all its registers, where at 1.1
+they came 0.03 ns before it. The budgets count from that mean, and the skew
+check passes against it.
 
-The flat skew of the port registers of both levels is 0.371 ns at the slow
-corner, over the spine transfer budget of 0.30 ns, and 0.220 ns (typical) and
-0.156 ns (fast) within it. The slow figure is listed in signoff/pending:
-the top aligns its port registers with the slices' on placement estimates,
-which extraction moved by up to 0.12 ns between runs, and the clustered
-``buf_4`` leaves spread the slice's own port registers over 0.22 ns
-(runs/28). Flat setup and hold, with the derate on clock and data paths,
+The flat skew of the port registers of both levels is 0.283 ns (slow),
+0.150 ns (typical) and 0.115 ns (fast), within the spine transfer budget of
+0.30 ns at every corner. At 1.1 it was 0.371 ns at the slow corner, a listed
+miss. The top then aligned its port registers with the slices' on placement
+estimates, which extraction moved by up to 0.12 ns, and the slice's
+clustered leaves spread its own port registers over 0.22 ns (runs/28,
+runs/31). Flat setup and hold, with the derate on clock and data paths,
 pass in both modes at all three corners (see `Timing results`_), and they
 are what the plan judges the slice boundary by. The mean latencies of the
-four slices' registers lie within 0.06 ns of each other (3.069, 3.054,
-3.114 and 3.064 ns for slices 0 to 3, flat, slow), where at 1.0 the north
-slices stood 0.10 ns above the south ones.
+four slices' registers lie within 0.05 ns of each other (3.481, 3.479,
+3.493 and 3.525 ns for slices 0 to 3, flat, slow), and the top's own
+registers average 3.603 ns (build/checks/flat).
 
 The top's Liberty views give the chip's clock tree builder these clock tree
 paths from ``clk`` at zero input slew:
@@ -522,21 +573,24 @@ paths from ``clk`` at zero input slew:
      - Minimum (ns)
      - Maximum (ns)
    * - slow
-     - 1.347
-     - 2.987
+     - 1.744
+     - 3.341
    * - typical
-     - 1.543
-     - 1.898
+     - 1.860
+     - 2.134
    * - fast
-     - 1.056
-     - 1.299
+     - 1.266
+     - 1.469
 
-These are the rising-edge tables of ``clk`` in build/handoff/arq_top_CORNER.lib
-of the release layouts of 1.1 (runs/29). The slow minimum lies below the
-typical one; we have not traced which clock pin gives it. Flat timing gives
-at most 3.418 ns at the top's registers and 3.298 ns in a slice (slow). To
-keep the port budgets, the chip should balance its interface registers
-against the mean latency above, not against the maximum.
+We read them from the ``clk`` pin of build/handoff/arq_top_CORNER.lib of the
+release layouts of 1.2 (runs/33). Each figure is the first entry, at an
+input transition of 0 ns, of the ``cell_rise`` table of the pin's
+``min_clock_tree_path`` or ``max_clock_tree_path`` arc. The slow minimum
+still lies below the typical one, as at 1.1; we have not traced which clock
+pin gives it. Flat timing gives at most 3.763 ns at the top's registers and
+3.742 ns in a slice (slow). To keep the port budgets, the chip should
+balance its interface registers against the mean latency above, not
+against the maximum.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -549,40 +603,43 @@ Timing results
      - Top
      - Flat
    * - setup, func, slow
-     - +0.483
-     - +0.426 (``ack_ready`` to the enable of the gate
+     - +0.469
+     - +0.287 (``ack_ready`` to the enable of the gate
        ``u_ack_builder.g_entry[72].u_gate``)
-     - +0.272
+     - +0.209
    * - hold, func, fast
-     - +0.080
+     - +0.110
+     - +0.113
      - +0.097
-     - +0.070
    * - worst output setup, func, slow
-     - +1.934
-     - +0.806 (``ack_data[48]``)
+     - +2.087
+     - +0.570 (``ack_data[51]``)
      -
    * - worst output hold, func, fast
-     - +0.167
-     - +0.343 (``egress_tdata[39]``)
+     - +0.181
+     - +0.324 (``egress_tvalid``)
      -
    * - setup, shift, slow
-     - +20.331
-     - +17.659
-     - +17.616
+     - +19.863
+     - +17.391
+     - +17.346
    * - hold, shift, fast
-     - +0.080
+     - +0.110
+     - +0.113
      - +0.097
-     - +0.070
    * - clock slew, typical (at most 0.150)
-     - 0.093
-     - 0.089
+     - 0.127
+     - 0.091
      -
 
-Slice and top are the whole sign-off of the release layouts of 1.1
-(runs/29). The flat column is the project's flat timing of the top with the
+Slice and top are the whole sign-off of the release layouts of 1.2
+(runs/33). The flat column is the project's flat timing of the top with the
 four slices' netlists and SPEF on the same layouts (build/checks/flat), at
 the slow, typical and fast corners. At the typical corner it gives setup
-+1.779 ns and hold +0.126 ns in the functional mode.
++1.714 ns and hold +0.137 ns in the functional mode. The top's worst setup
+path is the same as at 1.1 and has 0.139 ns less slack (+0.426 ns at 1.1),
+since the reroutes of the port register alignment added load in the ACK
+builder (runs/31).
 
 Power and IR drop
 -----------------
@@ -613,9 +670,11 @@ Liberty view carries no power.
      - 30.50
      - 7,089 nJ over the 232.4 us run
 
-These are the whole sign-off of the release layouts of 1.1 (runs/29). On the
-same run release 1.0 drew 77.77 mW (runs/22). The clustered clock tree and
-the clock gates of 1.1 make the difference (runs/26, runs/28).
+These are the whole sign-off of the release layouts of 1.1 (runs/29). The
+table is not yet updated for release 1.2, so it and the figures derived from
+it below (the SRAM estimate, the currents and the stripes' drop) are 1.1's.
+On the same run release 1.0 drew 77.77 mW (runs/22). The clustered clock
+tree and the clock gates of 1.1 make the difference (runs/26, runs/28).
 
 The run lasts 26,726 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
@@ -638,8 +697,9 @@ the table shows (estimate). Release 1.1 leaves the SRAM accesses and the
 workload as they were, and its sign-off again gives 0.15 mW for each slice's
 SRAMs, so we have not derived this again.
 
-At 1.20 V the block's 30.50 mW is an average current of 25.4 mA on each of
-``VDD`` and ``VSS`` (about 3.5 mA for each slice and 11.6 mA for the spine).
+At 1.20 V the block's 30.50 mW of 1.1 is an average current of 25.4 mA on
+each of ``VDD`` and ``VSS`` (about 3.5 mA for each slice and 11.6 mA for the
+spine).
 Peak current was not analyzed.
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
@@ -656,33 +716,36 @@ block's pins comes on top.
      - ``VSS``
    * - slice
      - 2%
-     - 0.018% (0.213 mV)
-     - 0.014% (0.164 mV)
+     - 0.010% (0.116 mV)
+     - 0.013% (0.159 mV)
    * - top
      - 1%
-     - 0.026% (0.307 mV)
-     - 0.021% (0.253 mV)
+     - 0.021% (0.250 mV)
+     - 0.064% (0.770 mV)
    * - both, added
      - 3%
-     - 0.043%
-     - 0.035%
+     - 0.030%
+     - 0.077%
 
 The levels' figures are the sign-off's static analysis of the release
-layouts of 1.1 (runs/29) at the power above, as a share of 1.20 V.
-The sum adds the two, as the project's target check does
-(build/checks/targets). All rest on the estimated power.
+layouts of 1.2 (runs/33), as a share of 1.20 V. Each rests on the power that
+the same sign-off run computed, not on the 1.1 table above. The sum adds the
+two, as the project's target check does (build/checks/targets). All rest on
+the estimated power. The top's ``VSS`` drop is three times 1.1's 0.021%,
+with its worst point at a buffer at the spine's west edge (``rebuffer1119``,
+x = 1,650.6 um, y = 322.8 um).
 
 The sign-off holds every supply pin shape at the ideal voltage, and the top's
 pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
-LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries 25.4
-mA / 21 = 1.21 mA, about 0.66 mA spread over the slices and 0.55 mA in the
-spine at the middle of the die. Fed from both ends, the drop at the middle is
-about 2.2 mV, 0.18% of 1.20 V (estimate). ``VSS`` spreads the same current
-over 22 stripes and drops about 2.1 mV, 0.17% (estimate). That is within the
-top's 1% share at the workload's average current, and grows in proportion to
-the current.
+LEF). A 5.0 um stripe has 0.0029 ohm/um. On 1.1's current and die width,
+each ``VDD`` stripe carries 25.4 mA / 21 = 1.21 mA, about 0.66 mA spread
+over the slices and 0.55 mA in the spine at the middle of the die. Fed from
+both ends, the drop at the middle is about 2.2 mV, 0.18% of 1.20 V
+(estimate). ``VSS`` spreads the same current over 22 stripes and drops about
+2.1 mV, 0.17% (estimate). That is within the top's 1% share at the
+workload's average current, and grows in proportion to the current.
 
 Resets
 ------
@@ -848,7 +911,7 @@ no chain inverts.
 The counts come from the project's scan shift check, which shifted a pattern
 through every chain of both levels with no mismatch
 (build/checks/arq_top/scan). It ran on the final netlists of the release
-layouts of 1.1 (runs/29), with the chains in their leaf order, and every
+layouts of 1.2 (runs/33), with the chains in their leaf order, and every
 gated clock ran in shift. One load takes 2,027 x 40 ns = 81.1 us.
 
 The test protocol:

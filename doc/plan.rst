@@ -1334,11 +1334,15 @@ As built
 ~~~~~~~~
 
 The layout moved from the derived figures above where routing asked for it.
-The figures are those of the release layouts: the 284-row outline with
-grouped tie cells, scan chains ordered by clock leaf, the slice's port
-register gates and the final ECO's clock pin access
-(runs/17-outline-ties-and-top-tree.rst, runs/16-scan-order-by-leaf.rst,
-runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
+The figures are those of the release layouts of 1.2
+(runs/33-release-1.2.rst): the 282-row outline with the SRAM column of
+runs/32-slice-column.rst, grouped tie cells, scan chains ordered by clock
+leaf, the slice's port register gates, the pin diodes of
+runs/30-slice-pin-antennas.rst and the final ECO's clock pin access and port
+register alignment (runs/17-outline-ties-and-top-tree.rst,
+runs/16-scan-order-by-leaf.rst, runs/20-port-register-gates.rst,
+runs/21-clock-pin-access-and-top.rst and
+runs/31-port-register-alignment.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1349,22 +1353,26 @@ runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
      - Why
    * - Slice core
      - 1,627.20 x 1,084.86 um
-     - 1,610.40 x 1,073.52 um (284 rows), die 1,620.00 x 1,085.28 um
-     - the SRAM column sets the height, same 1.5:1
+     - 1,598.88 x 1,065.96 um (282 rows), die 1,608.48 x 1,076.88 um
+     - the area at placement sets the height (282 rows, the SRAM column
+       needs 281), same 1.5:1
    * - Pointer-table and pair channels
      - 26 and 50 um
-     - 20.0 um, 59.5 um (pair 0) and 47.0 um (pair 1)
+     - 20.0 um, 51.92 um (pair 0) and 47.0 um (pair 1)
      - each pair's write registers are steered to its own channel in global
        placement; narrower channels overflowed or stalled the router
-       (runs/11-slice-floorplan-views.rst)
+       (runs/11-slice-floorplan-views.rst); pair 0 carries about a tenth
+       more wires than pair 1 and takes what the column leaves
+       (runs/32-slice-column.rst)
    * - Gap between back-to-back SRAMs
      - none
      - 1.8 um, each SRAM with a Metal5 grid offset to its own position
      - p-well between the SRAMs' n-wells (NW.b1)
    * - Slice utilization
      - 56%
-     - 55.2% at placement (release 1.1)
-     - the SRAM column takes 284 rows, where the area alone takes 280
+     - 56.0% at placement (release 1.2; 55.2% at 1.1)
+     - the core counts the placement's growth of the cell area (1.07), and
+       the column fits in the rows that the area takes
    * - Keep-out beside each SRAM's logic edge
      - two sites
      - 3.44 um
@@ -1372,13 +1380,14 @@ runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
        floorplan on
    * - Spine rows
      - 244.80 um at 56%
-     - 318.24 um (release 1.1; 347.52 at 1.0), placed at a density of 0.55
+     - 320.64 um (release 1.2; 318.24 at 1.1, 347.52 at 1.0), placed at a
+       density of 0.55
      - the top's clock tree could not be legalized beside the slices at 56%;
        at a placement density of 0.66 the spine's vertical tracks overflowed
    * - Die
      - 3,558.72 x 2,251.20 um
-     - 3,638.88 x 2,231.04 um (release 1.1)
-     - wider spine
+     - 3,618.24 x 2,214.24 um (release 1.2; 3,638.88 x 2,231.04 at 1.1)
+     - wider spine, lower slices
    * - Lockup latches
      - in the slices
      - at the top, 9 before slice 0 and 27 between slices
@@ -1386,31 +1395,36 @@ runs/20-port-register-gates.rst and runs/21-clock-pin-access-and-top.rst).
        its budget by 1.4 ns
    * - Cells per slice
      - 16,000
-     - 12,725 from synthesis, 16,773 placed (release 1.1)
-     - the layout adds repair buffers, hold cells, tie cells, the clock tree
-       and port buffers (runs/14-cell-classes.rst)
+     - 12,725 from synthesis, 16,944 placed (release 1.2; 16,773 at 1.1)
+     - the layout adds repair buffers, hold cells, tie cells, the clock tree,
+       port buffers (runs/14-cell-classes.rst) and 99 pin diodes
+       (runs/30-slice-pin-antennas.rst)
    * - Cells at the top
      - 12,000
-     - 10,469 from synthesis, 17,230 placed (release 1.1)
+     - 10,469 from synthesis, 17,000 placed (release 1.2; 17,230 at 1.1)
      - the layout adds repair buffers, hold cells, the clock tree, a few
        antenna diodes and 36 lockup latches
    * - Cells in all
      - about 76,000
-     - 61,369 from synthesis, 84,322 placed (release 1.1)
+     - 61,369 from synthesis, 84,776 placed (release 1.2; 84,322 at 1.1)
      - four slices and the top
    * - Tie cells per slice
      - about 150, eight pins each
-     - 527, at most eight pins each within 40 um
+     - 518 (release 1.2), at most eight pins each within 40 um
      - the repair stage gives each tied SRAM pin a tie cell of its own, and
        the flow groups them again after it
    * - Hold delay cells per slice
      - about 210, at the SRAM inputs
-     - 508 at the SRAM inputs, 307 on other functional paths, 135 on scan
-       shift paths and 46 on paths of both modes or scan enable
+     - 89 at the SRAM inputs, 215 on other functional paths, 117 on scan
+       shift paths and 18 on paths of both modes or scan enable (release
+       1.2), besides 6 port buffers sized to delay cells
      - the chains are stitched again after the tree, each visiting one clock
        leaf's flops together
 
-The cell counts are those of ``make cell-classes`` on these layouts (the
-build of commit a1517f2). The layouts of runs/19 placed 17,571 cells per
+The cell counts are those of ``make cell-classes`` on these layouts
+(runs/33-release-1.2.rst). The synthesized netlists hold 5 SRAMs besides the
+slice's 12,725 cells and 4 slices besides the top's 10,469. The release
+layouts of 1.1 placed 16,773 cells per slice and 17,230 at the top, 84,322 in
+all (runs/29-release-1.1.rst). The layouts of runs/19 placed 17,571 cells per
 slice and 20,729 at the top, 91,013 in all, and those of c295ca1 19,409 and
 20,906, 98,542 in all (runs/14-cell-classes.rst).

@@ -322,6 +322,44 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 8,118,500
      - `release 1.1 <29-release-1.1.rst>`_
+   * - 28
+     - 1e984bf
+     - both
+     - whole flow (working build), ``signoff --only timing``; final ECO
+       again without the port register alignment
+     - +0.469 / +0.287
+     - 0
+     - +0.110 / +0.113
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `slice pin antennas <30-slice-pin-antennas.rst>`_,
+       `port register alignment <31-port-register-alignment.rst>`_,
+       `slice column <32-slice-column.rst>`_
+   * - 29
+     - 1e984bf
+     - slice
+     - release 1.2: clean-checkout ``make release``, then ``signoff
+       --record``
+     - +0.469
+     - 0
+     - +0.110
+     - none
+     - 0
+     - 1,704,342
+     - `release 1.2 <33-release-1.2.rst>`_
+   * - 30
+     - 1e984bf
+     - top
+     - release 1.2: clean-checkout ``make release``, then ``signoff
+       --record``
+     - +0.287
+     - 0
+     - +0.113
+     - none
+     - 0
+     - 8,011,652
+     - `release 1.2 <33-release-1.2.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -369,3 +407,11 @@ registers that they moved are recorded in
 
 Runs 26 and 27, the release of 1.1 with its power record, are recorded in
 `release 1.1 <29-release-1.1.rst>`_.
+
+The diodes beside the slice's inputs and the stand-in for the sign-off's
+antenna check at the slice pins are recorded in
+`slice pin antennas <30-slice-pin-antennas.rst>`_, the final ECO's port
+register alignment in
+`port register alignment <31-port-register-alignment.rst>`_, the slice's
+SRAM column at 56% in `slice column <32-slice-column.rst>`_, and runs 28 to
+30, the release of 1.2, in `release 1.2 <33-release-1.2.rst>`_.
