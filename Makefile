@@ -90,8 +90,9 @@ density: $(GDS_arq_slice) $(GDS_arq_top)
 	done; \
 	exit $$status
 
-# The test command of the README: functional checks of both levels, the slice's flow through global
-# placement with its checks and equivalence proof, and the early checks of both levels.
+# The test command of the README: functional checks of both levels, the slice's flow through placement
+# with the checks of its global placement (equivalence proof included) and of its placed database, whose
+# utilization is the target's, and the early checks of both levels.
 ci: function-slice function-top ci-layout
 	$(MAKE) early
 

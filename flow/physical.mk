@@ -132,7 +132,7 @@ GDS_arq_top := $(BUILD)/arq_top/arq_top.gds
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) := $(BUILD)/$(level)/$(FINAL_$(level)).v))
 $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(eval SPEF_$(level)_$(corner) := $(BUILD)/$(level)/$(FINAL_$(level))_$(corner).spef)))
 CI_LAYOUT := $(BUILD)/arq_slice/5_global.odb $(BUILD)/arq_slice/5_global.checked \
-    $(BUILD)/arq_slice/equivalence_global/passed
+    $(BUILD)/arq_slice/equivalence_global/passed $(BUILD)/arq_slice/8_place.odb $(BUILD)/arq_slice/8_place.checked
 
 # CLOCK TREE AND ROUTING SETTINGS
 # Routing stages run on six threads, so that a sign-off check fits beside them. Timing is judged on

@@ -1,7 +1,8 @@
 # UTILIZATION AND SHAPE
-# The outline comes in whole rows, so 56% is met within one row's share of it. A miss that signoff/pending
-# lists as slice_utilization is a listed miss, and a met target that is still listed fails, since its
-# row must go. Rows whose reason starts with 'tool:' are judged elsewhere.
+# The outline comes in whole rows, so 56% is met within one row's share of it, judged on the placed
+# slice (CHECK_PLACED) as in the targets script. A miss that signoff/pending lists as slice_utilization
+# is a listed miss, and a met target that is still listed fails, since its row must go. Rows whose
+# reason starts with 'tool:' are judged elsewhere.
 set cell_area 0.0
 foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -30,7 +31,12 @@ close $file
 set met [expr {abs($utilization - 0.56) <= $row_share}]
 set text [format "%.2f%% of the core, cells and SRAMs, target 56%% within one row's share (%.2f points of %d rows)" \
     [expr {100 * $utilization}] [expr {100 * $row_share}] $row_count]
-if {$met && $listed} {
+if {![info exists ::env(CHECK_PLACED)]} {
+    # The target is the placed slice's, as in the targets script: global placement comes before the
+    # placement's repairs, whose buffers and sizing the floorplan counts in (flow/floorplan_slice.tcl).
+    puts [format "%-22s %s  %s" "utilization" "not judged" \
+        "[format %.2f [expr {100 * $utilization}]]% before the placement's repairs; judged on the placed slice"]
+} elseif {$met && $listed} {
     verdict "utilization" 0 "$text (met, but still listed in $pending_path)"
 } elseif {!$met && $listed} {
     puts [format "%-22s %s  %s" "utilization" miss "$text (listed in $pending_path)"]
@@ -42,7 +48,7 @@ verdict "core shape" [expr {abs($core_width / $core_height - 1.5) <= 0.02}] \
 
 # SRAM COLUMN
 # From the south: pointer table R0, slot SRAMs 0 to 3 MX, R0, MX, R0; 0 back to back with the pointer
-# table and 2 with 1; the slot SRAMs flush with the column's east side; channels of 18, 45 and 45 um.
+# table and 2 with 1; the slot SRAMs flush with the column's east side; channels of at least 18, 45 and 45 um.
 set column_faults {}
 set pointer [lmap m $macros {expr {[[$m getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist" ? $m : [continue]}}]
 set slots [lmap m $macros {expr {[[$m getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist" ? $m : [continue]}}]
