@@ -17,11 +17,13 @@ block and what the block needs from the chip.
 Unless a table says otherwise, figures come from the release run of 1.2:
 the whole sign-off of each level with the release bars and the project's
 checks, from a clean checkout of commit 1e984bf (runs/33, "the release
-layouts of 1.2" below). Release 1.2 keeps the clock gates and the clustered
-clock tree of 1.1. It adds an antenna diode beside each slice input other
-than the clocks (runs/30), aligns the port registers of both levels on the
-extracted routes in the final ECO (runs/31) and builds the slice's SRAM
-column on 282 rows, so that the slice and the top are smaller (runs/32).
+layouts of 1.2" below), and the sign-off record runs on the same layouts,
+which pass at both levels. Release 1.2 keeps the clock gates and the
+clustered clock tree of 1.1. It adds an antenna diode beside each slice
+input other than the clocks (runs/30), aligns the port registers of both
+levels on the extracted routes in the final ECO (runs/31) and builds the
+slice's SRAM column on 282 rows, so that the slice and the top are smaller
+(runs/32).
 
 The two misses of 1.1 are met. The slice's utilization at placement is
 56.04% against the specification's 56% (55.21% at 1.1), and the flat port
@@ -31,12 +33,12 @@ project's checks pass. signoff/pending now holds a single row, the
 antennas at the slice pins, which is a fault of the sign-off command with a
 stand-in check that passes (see `Hand-off views`_).
 
-In this run every check of both sign-offs passes except the record check,
-which compares the run's figures with those recorded in runs/signoff.csv,
-still 1.1's. It fails on the power of both levels, the slice's excepted
-endpoints and the top's wire length. At the top the levels check fails as
-well, since it reads the slice's verdict, so the run ends in SIGNOFF FAIL
-at both levels.
+The release run of 1e984bf passed every check of both sign-offs but the
+record check, whose figures in runs/signoff.csv were then still 1.1's, and
+the top's levels check, which follows the slice's verdict. The record runs
+(``signoff run --record``) then wrote 1.2's figures and gave SIGNOFF PASS at
+both levels. The clean-checkout release run of the commit that holds the
+record is in runs/33.
 
 Hand-off views
 --------------
@@ -105,18 +107,18 @@ Some properties of the views that the chip team will meet:
   only on a higher layer, so this is the cautious reading for the chip's
   antenna check; the sign-off counts a pin's gate the same way.
 - The layouts hold filler cells but no metal fill. Density fill is left to
-  the chip, whose fill then covers the block's outline too. The density
-  figures below are of release 1.0's GDS (runs/24). ``make density`` was run
-  on neither the 1.1 nor the 1.2 layouts, whose top is narrower and whose
-  cells differ, so these figures are not yet measured at 1.2. The
-  sign-off's DRC with the kit's density rules, on the GDS files with the
-  SRAMs' layout and, at the top, the slices' merged in, failed only minimum
-  rules: global Activ 32.2%, Metal1 26.1%, Metal2 to Metal4 20.2 to 20.9%,
-  Metal5 7.2% and TopMetal2 9.6% at the top (35%, and
-  25% for TopMetal2), and the 800 um windows' 25% on Metal1 to Metal5, whose
-  lowest window at the top was 19.8% on Metal1 and 3.7% on Metal5. No layer
-  and no window was over a maximum, so fill alone brought every layer into
-  range; Metal5 needed the most.
+  the chip, whose fill then covers the block's outline too. ``make density``
+  runs the sign-off's DRC with the kit's density rules on the GDS files with
+  the SRAMs' layout and, at the top, the slices' merged in. On the release
+  layouts of 1.2 (runs/33) it fails only minimum rules, as on 1.0's
+  (runs/24): at the top global Activ 31.99%, Metal1 25.95%, Metal2 to
+  Metal4 20.33 to 21.08%, Metal5 7.31% and TopMetal2 9.71% (35%, and 25%
+  for TopMetal2), and the 25% minimum of the 800 um windows on Metal1 to
+  Metal5 (16, 30, 25, 29 and 45 markers). In the slice Activ is 33.27%, Metal1 26.91%,
+  Metal2 to Metal4 21.41 to 22.74%, Metal5 7.89% and TopMetal2 0%. GatPoly
+  (21.45% at the top) and TopMetal1 (45.50%) pass, and no maximum rule has
+  a marker, so fill alone brings every layer into range; Metal5 needs the
+  most.
 - Sign-off's DRC runs the kit's 590 main rules on each level, with the level
   below as a black box (the SRAMs are the kit's). As the sign-off does for a
   release of over 10,000 cells, the kit's extra rules were not run at either
@@ -153,9 +155,10 @@ Some properties of the views that the chip team will meet:
 - The chip's antenna check at the block's pins should add the pin metal that
   the top's LEF gives (ANTENNAPARTIALMETALAREA) to the chip's own wire, as
   the router does. A check that counts only the gate area, as the sign-off's
-  does at a block pin, leaves the block's share out. No check of the merged
-  layout that counts each layer's metal up to the joining of the driver, as
-  the strict check of 1.0 did (runs/23), was run on the 1.1 or 1.2 layouts.
+  does at a block pin, leaves the block's share out. The strict copy of the
+  kit's antenna deck of 1.0 (runs/23), which counts each layer's metal up to
+  the joining of the driver, read the merged top GDS of the 1.2 layouts
+  with no marker (runs/30); it was not run on the 1.1 layouts.
 
 Outline and pins
 ----------------
@@ -658,32 +661,60 @@ Liberty view carries no power.
      - Power (mW)
      - Of which
    * - each slice
-     - 4.14
-     - clock 1.79, registers 1.82, logic 0.38, SRAMs 0.15, leakage 0.006
+     - 4.38
+     - clock 2.00, registers 1.83, logic 0.40, SRAMs 0.15, leakage 0.006
    * - the top's own cells
-     - 13.94
-     - clock 6.01, registers 7.00, logic 0.93, leakage 0.006
+     - 14.92
+     - clock 7.02, registers 6.99, logic 0.91, leakage 0.006
    * - four slices, as the top adds them
-     - 16.57
-     - 4 x 4.14
+     - 17.53
+     - 4 x 4.38
    * - the whole block, for the chip
-     - 30.50
-     - 7,089 nJ over the 232.4 us run
+     - 32.45
+     - 7,542 nJ over the 232.4 us run
 
-These are the whole sign-off of the release layouts of 1.1 (runs/29). The
-table is not yet updated for release 1.2, so it and the figures derived from
-it below (the SRAM estimate, the currents and the stripes' drop) are 1.1's.
-On the same run release 1.0 drew 77.77 mW (runs/22). The clustered clock
-tree and the clock gates of 1.1 make the difference (runs/26, runs/28).
+The totals are the sign-off's record runs on the release layouts of 1.2
+(runs/33, run 2, the same layouts as its release runs). The split by group
+sorts the sign-off's own power of each instance (``power/instances.tsv`` of
+those runs) into the groups of ``make power``, run on the same layouts. At
+1.1 the block drew 30.50 mW (each slice 4.14, the top's cells 13.94), and
+release 1.0 drew 77.77 mW (runs/22). The clustered clock tree and the clock
+gates of 1.1 make most of the difference (runs/26, runs/28); the port
+register alignment of 1.2 adds clock power at both levels (runs/33).
 
 The run lasts 26,726 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
 with egress blocked, measures the egress drain and reads every counter over
 the ring with the core idle. The average therefore lies below the power at a
-sustained line rate. At 1.0 the line-rate window drew 94.0 mW against 77.5
-mW over the whole run (runs/25). That window was not measured on the 1.1
-layouts, and with most registers behind gates its share of the power may
-differ from 1.0's.
+sustained line rate. ``make power`` computes the power of each level's
+final layout over the whole run and over that line-rate window, in the
+sign-off's way (the slice counted four times with the activity of
+``u_slice0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Whole run
+     - Line-rate window
+   * - each slice
+     - 4.40 (clock 2.03, registers 1.82, logic 0.40, SRAMs 0.15)
+     - 7.95 (clock 2.58, registers 3.26, logic 1.34, SRAMs 0.77)
+   * - the top's own cells
+     - 14.63 (clock 7.12, registers 6.65, logic 0.86)
+     - 18.39 (clock 7.41, registers 8.12, logic 2.86)
+   * - the whole block
+     - 32.23
+     - 50.19
+
+Over the whole run ``make power`` reads within 2% of the sign-off (slice
++0.4%, the top's cells -2.0%). At 1.0 the line-rate window drew 94.0 mW
+against 77.5 mW over the whole run (runs/25); at 1.2 it draws 50.2 mW,
+1.56 times the whole run's average, where 1.0's window was 1.21 times. The
+clock gates of 1.1 took more power off the idle parts of the run than off
+the window: a slice's clock tree and registers draw 3.85 mW over the run
+and 5.84 mW in the window. Plan the block's supply for the window, not the
+run's average.
 
 The sign-off's SRAM share is lower than the SRAM Liberty's access energies
 give. The kit's typical Liberty of the slot SRAM gives 42.3 pJ for each write
@@ -693,14 +724,28 @@ annotation of the slice's whole sign-off of 1.0, runs/22), which gives about
 0.30 mW for each slot SRAM where the sign-off gives 0.020 mW. Over the four
 slot SRAMs and the pointer table we derive about 1.26 mW for each slice
 against the sign-off's 0.15 mW, so the block may draw about 4.4 mW more than
-the table shows (estimate). Release 1.1 leaves the SRAM accesses and the
-workload as they were, and its sign-off again gives 0.15 mW for each slice's
-SRAMs, so we have not derived this again.
+the table shows over the whole run (estimate). Releases 1.1 and 1.2 leave
+the SRAM accesses and the workload as they were, and the sign-off again
+gives 0.15 mW for each slice's SRAMs, so we have not derived this again.
 
-At 1.20 V the block's 30.50 mW of 1.1 is an average current of 25.4 mA on
-each of ``VDD`` and ``VSS`` (about 3.5 mA for each slice and 11.6 mA for the
-spine).
-Peak current was not analyzed.
+Supply current at 1.20 V, on each of ``VDD`` and ``VSS`` (from the figures
+above; peak current was not analyzed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mA)
+     - Whole run (sign-off)
+     - Line-rate window (``make power``)
+   * - each slice
+     - 3.65
+     - 6.63
+   * - the top's own cells
+     - 12.44
+     - 15.33
+   * - the whole block
+     - 27.05
+     - 41.83
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
 measured from its TopMetal1 pins, and 1% at the top, measured from its
@@ -728,24 +773,29 @@ block's pins comes on top.
      - 0.077%
 
 The levels' figures are the sign-off's static analysis of the release
-layouts of 1.2 (runs/33), as a share of 1.20 V. Each rests on the power that
-the same sign-off run computed, not on the 1.1 table above. The sum adds the
-two, as the project's target check does (build/checks/targets). All rest on
-the estimated power. The top's ``VSS`` drop is three times 1.1's 0.021%,
-with its worst point at a buffer at the spine's west edge (``rebuffer1119``,
-x = 1,650.6 um, y = 322.8 um).
+layouts of 1.2 (runs/33), as a share of 1.20 V, at the whole run's power.
+The sum adds the two, as the project's target check does
+(build/checks/targets). All rest on the estimated power. The top's ``VSS``
+drop is three times 1.1's 0.021%. Its worst point is one row's rail piece at
+the spine's west edge (``rebuffer1113`` to ``rebuffer1122``, x = 1,650.6 to
+1,655.9 um, y = 323 um, 0.77 mV), where the next row reads 0.28 mV. Static
+drop grows in proportion to the current, so over the line-rate window
+(1.55 times the whole run's current) the sum would be about 0.05% on
+``VDD`` and 0.12% on ``VSS`` (estimate), well within 3%.
 
 The sign-off holds every supply pin shape at the ideal voltage, and the top's
 pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
-LEF). A 5.0 um stripe has 0.0029 ohm/um. On 1.1's current and die width,
-each ``VDD`` stripe carries 25.4 mA / 21 = 1.21 mA, about 0.66 mA spread
-over the slices and 0.55 mA in the spine at the middle of the die. Fed from
-both ends, the drop at the middle is about 2.2 mV, 0.18% of 1.20 V
-(estimate). ``VSS`` spreads the same current over 22 stripes and drops about
-2.1 mV, 0.17% (estimate). That is within the top's 1% share at the
-workload's average current, and grows in proportion to the current.
+LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries the
+block's current over 21 stripes, 1.29 mA over the whole run and 1.99 mA
+over the line-rate window. At 1.1 (25.4 mA, a die 3,638.88 um wide) we
+derived 2.2 mV at the middle of the die, fed from both ends; the drop
+grows with the current and the die's width (3,618.24 um at 1.2). That gives
+about 2.3 mV (0.19% of 1.20 V) over the whole run and 3.6 mV (0.30%) over
+the window (estimate). ``VSS`` spreads the same current over 22 stripes and
+drops about 2.2 mV (0.19%) and 3.4 mV (0.29%). That is within the top's 1%
+share, and grows in proportion to the current.
 
 Resets
 ------
