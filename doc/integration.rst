@@ -37,8 +37,10 @@ The release run of 1e984bf passed every check of both sign-offs but the
 record check, whose figures in runs/signoff.csv were then still 1.1's, and
 the top's levels check, which follows the slice's verdict. The record runs
 (``signoff run --record``) then wrote 1.2's figures and gave SIGNOFF PASS at
-both levels. The clean-checkout release run of the commit that holds the
-record is in runs/33.
+both levels. The clean-checkout release runs of e2d1d24, the record's
+commit, and of 63644da, release 1.2, gave SIGNOFF PASS at both levels with
+the release bars and every project check passing, on the same layouts
+(runs/33).
 
 Hand-off views
 --------------

@@ -8,12 +8,14 @@ registers of both levels aligned on the extracted routes
 (runs/31-port-register-alignment.rst), and the slice's SRAM column at 56%
 (runs/32-slice-column.rst). Its flow is that of commit 1e984bf, with the
 floorplan check of 0aaf95b, which changes no layout; its layouts' sign-off
-record is commit e2d1d24. The RTL and the testbench are those of 1.1.
+record is commit e2d1d24, and release 1.2 is commit 63644da, which adds
+the documents. The RTL and the testbench are those of 1.1.
 
 Runs
 ----
 
-Runs 1, 2 and 3 here are runs 29 and 30, 31 and 32 of runs/runs.rst.
+Runs 1, 2, 3 and 4 here are runs 29 and 30, 31, 32 and 33 of
+runs/runs.rst.
 
 1. A clean checkout of 1e984bf (a fresh clone beside the specification's
    folder, so that the lock check applies, build/ a link to an empty folder)
@@ -71,6 +73,19 @@ Runs 1, 2 and 3 here are runs 29 and 30, 31 and 32 of runs/runs.rst.
    hand-off views were rebuilt and each read back, and the hand-off
    netlists with and without supplies were proved equal to the RTL at both
    levels.
+
+4. A clean checkout of 63644da, release 1.2, which differs from e2d1d24
+   only in documents, ran ``make -j3 release`` in the same way. It took
+   25.5 minutes and exited 0 with the same final DEF files, the same
+   verdicts and the same project checks as run 3:
+
+   .. code-block:: text
+
+      SIGNOFF PASS arq_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS arq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+   A local CI run of 63644da (``.ci/run`` from a fresh clone with an empty
+   HOME) passed in 7 min 1 s.
 
 The final DEF files of both levels (SHA-256, first 16 digits): slice
 ``7faafd458c19c2f1``, top ``10cbcc0582269efb``. The GDS files differ between

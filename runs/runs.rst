@@ -384,6 +384,18 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 1,704,342 / 8,011,652
      - `release 1.2 <33-release-1.2.rst>`_
+   * - 33
+     - 63644da
+     - both
+     - release 1.2: clean-checkout ``make release`` (SIGNOFF PASS both,
+       every project check passing)
+     - +0.469 / +0.287
+     - 0
+     - +0.110 / +0.113
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `release 1.2 <33-release-1.2.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -438,5 +450,5 @@ antenna check at the slice pins are recorded in
 register alignment in
 `port register alignment <31-port-register-alignment.rst>`_, the slice's
 SRAM column at 56% in `slice column <32-slice-column.rst>`_, and runs 28 to
-32, the release of 1.2 with its record, density and power, in
+33, the release of 1.2 with its record, density and power, in
 `release 1.2 <33-release-1.2.rst>`_.
