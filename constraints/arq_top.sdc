@@ -118,7 +118,7 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # RING CROSSINGS
 set crossing_bound [expr {min($core_period, $ring_period)}]
-set ring_to_core [get_cells {u_ring_node.request$* u_ring_node.request_write* u_ring_node.request_tag* u_ring_node.request_address*}]
+set ring_to_core [get_cells {u_ring_node.request$* u_ring_node.request_write* u_ring_node.request_known* u_ring_node.request_tag* u_ring_node.request_address*}]
 set core_to_ring [get_cells {u_ring_node.acknowledge$* u_ring_node.response_status* u_ring_node.stored_data*}]
 set ring_reset_sync [get_cells {u_ring_node.u_core_reset_sync.stage*}]
 
@@ -149,8 +149,14 @@ if {$scan_enable_free} {
 # RESETS
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
-# Both resets come from outside, assert asynchronously and are released through two-flop
-# synchronizers, so they need a bound and no clock relation.
-set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# Same reason: the release is synchronized, so there is no hold check against either clock
-set_false_path -hold -from $reset_inputs
+if {$constraint_mode eq "func"} {
+    # Both resets come from outside, assert asynchronously and are released through two-flop
+    # synchronizers, so they need a bound and no clock relation.
+    set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
+    # Same reason: the release is synchronized, so there is no hold check against either clock
+    set_false_path -hold -from $reset_inputs
+} else {
+    # In shift, test_mode bypasses every reset synchronizer, so the pins would reach the registers'
+    # asynchronous resets directly; the scan test protocol holds both resets inactive at 1 throughout.
+    set_case_analysis 1 $reset_inputs
+}

@@ -222,8 +222,10 @@ Payload format
 ~~~~~~~~~~~~~~
 
 A payload is a header beat followed by two beats for each listed flow, in
-ascending global flow order. A flow is listed when it had at least one good
-LPDU recorded since the previous payload's header was first valid.
+ascending global flow order. A flow is listed when at least one of its LPDUs
+with a good verdict (CRC match, no decoder failure, no abort, well-formed
+header), committed or dropped by the receive rules, was recorded since the
+previous payload's header was first valid.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +251,8 @@ LPDU recorded since the previous payload's header was first valid.
      - Window start SSN.
    * - entry, first beat
      - 39:32
-     - Good LPDUs of this flow since the flow's previous entry was loaded
-       (saturating at 255).
+     - LPDUs of this flow with a good verdict, committed or dropped, since
+       the flow's previous entry was loaded (saturating at 255).
    * - entry, first beat
      - 47:40
      - Bad LPDUs of this flow in the same interval (saturating at 255).
@@ -282,8 +284,9 @@ A frame end that arrives while a payload is being sent makes a pending
 payload, which starts after the last beat of the current one. Further frame
 ends before the pending payload starts are merged into it and counted in its
 header. No frame end is dropped. The flows listed in a payload are fixed when
-its header is decided, so every good LPDU whose beat 16 was accepted no later
-than the frame-end beat is listed in the payload that the frame end starts.
+its header is decided, so every LPDU with a good verdict whose beat 16 was
+accepted no later than the frame-end beat is listed in the payload that the
+frame end starts.
 
 Register ring
 -------------
@@ -370,13 +373,15 @@ Tags
 
 The master matches a response to its request by the tag.
 
-Each node's core side keeps the tag and response of the last request it
-executed, with a valid bit that a core reset clears. A request whose tag
-equals the stored valid tag is not executed again: the stored response is
-returned. So a retry after a lost response, for example after a ring reset,
-never repeats a write or a restart. Requests answered with status 1, 2 or 3
-are not executed and leave the stored tag unchanged. The stored response of a
-repeated tag is status 0 with the stored read data (0 for a write).
+Each node's core side keeps the tag and response of the last request that
+ran with status 0, with a valid bit. A read or write whose tag equals the
+stored valid tag is not executed again: the stored response is returned. So a
+retry after a lost response, for example after a ring reset, never repeats a
+write or a restart. The valid bit is cleared by every other request that is
+answered with a status other than 0 (2 or 3, of any operation) and by a core
+reset, so a new access whose tag wraps onto the stored one after accesses
+that did not run is executed. The stored response of a repeated tag is status
+0 with the stored read data (0 for a write).
 
 The ring master must keep one tag counter for each node, and must not reset
 them with the ring: consecutive new accesses to one node carry different
@@ -713,7 +718,7 @@ backpressure:
      - Local flow.
    * - ``state_good``
      - 1
-     - Good verdict: the LPDU was committed.
+     - Good verdict, whether the LPDU was committed or dropped.
    * - ``state_bad``
      - 1
      - Bad verdict (counted as bad).

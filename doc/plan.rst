@@ -608,7 +608,13 @@ Crossings
 Only two kinds of signal cross between the domains:
 
 - Resets, through ``arq_reset_sync`` (asynchronous assertion, release after
-  two edges of the destination clock).
+  two edges of the destination clock). In each ring node the core reset
+  clears an ``arq_reset_sync`` on ``ring_clk`` at once, however short the
+  pulse, and its output passes through an ``arq_sync`` on ``ring_clk`` that
+  only the ring reset clears. That register, ``core_ready``, is the ring
+  side's one view of the core reset: the request, the response flag and the
+  status 1 answer all read it, so they all see a core reset on the same
+  ``ring_clk`` edge.
 - The ring node's request and acknowledge. The ring side loads the request
   registers (operation, address, data, tag) and raises the request. The core
   side sees it through a two-flop ``arq_sync``, reads the held data, executes
@@ -659,7 +665,9 @@ Test mode
 With ``test_mode`` = 1 every reset synchronizer passes its input straight
 through, so ``rst_n`` and ``ring_rst_n`` control the asynchronous resets from
 the pins during scan. In the ``shift`` mode both clocks run at 40 ns with
-``scan_en`` = 1. In functional use both inputs are held at 0.
+``scan_en`` = 1, and the scan test protocol holds both resets at 1, as the
+shift constraints set them. In functional use ``scan_en`` and ``test_mode``
+are held at 0.
 
 DFT
 ---

@@ -28,8 +28,7 @@ module arq_ring_node (
     reg         holding;
     reg         request;
     reg         response_ready;
-    reg         response_local;
-    reg  [1:0]  local_status;
+    reg         response_local;   // answered status 1 by the ring side
     reg         emitting;
     reg  [2:0]  emit_index;       // response byte in the output register
     reg  [7:0]  out_data;
@@ -37,6 +36,7 @@ module arq_ring_node (
 
     // REQUEST HELD FOR THE CORE SIDE
     reg         request_write;
+    reg         request_known;
     reg  [7:0]  request_tag;
     reg  [7:0]  request_address;
     reg  [31:0] request_data;
@@ -51,16 +51,27 @@ module arq_ring_node (
     reg  [31:0] stored_data;
     reg  [1:0]  response_status;
 
+    wire        core_released;
     wire        core_ready;
     wire        acknowledge_seen;
     wire        request_seen;
 
     // SYNCHRONIZERS
+    // The core reset is caught at once, however short, and released after two ring_clk edges. Only
+    // ring reset clears the second synchronizer, so core_ready, the ring side's one view of the core
+    // reset, changes only on a ring_clk edge, and every ring-side register sees the same value.
     arq_reset_sync u_core_reset_sync (
         .clk       (ring_clk),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
-        .rst_out_n (core_ready)
+        .rst_out_n (core_released)
+    );
+
+    arq_sync u_core_ready_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (core_released),
+        .q     (core_ready)
     );
 
     // After a ring reset the core side may still be using the request, so it reads as acknowledged
@@ -135,6 +146,7 @@ module arq_ring_node (
     always @(posedge ring_clk) begin
         if (capture_done) begin
             request_write <= capture_write;
+            request_known <= capture_known;
         end
 
         if (capture_open && (in_index == 3'd1)) begin
@@ -169,7 +181,6 @@ module arq_ring_node (
             request <= 1'b0;
             response_ready <= 1'b0;
             response_local <= 1'b0;
-            local_status <= 2'd0;
         end else begin
             if (capture_done) begin
                 holding <= 1'b1;
@@ -177,22 +188,22 @@ module arq_ring_node (
                 holding <= 1'b0;
             end
 
+            // Every request goes to the core side, operations 2 to 7 included, so that each one
+            // that does not run clears the stored tag there.
             if (capture_done) begin
-                request <= core_ready && capture_known;
+                request <= core_ready;
             end else if (acknowledge_seen || !core_ready) begin
                 request <= 1'b0;
             end
 
             if (capture_done) begin
-                response_ready <= !core_ready || !capture_known;
+                response_ready <= !core_ready;
                 response_local <= 1'b1;
-                local_status <= core_ready ? 2'd2 : 2'd1;
             end else if (request && acknowledge_seen) begin
                 response_ready <= 1'b1;
                 response_local <= 1'b0;
             end else if (request && !core_ready) begin
                 response_ready <= 1'b1;
-                local_status <= 2'd1;
             end else if (emit_start) begin
                 response_ready <= 1'b0;
             end
@@ -201,7 +212,7 @@ module arq_ring_node (
 
     // RESPONSE BYTES
     wire [2:0]  emit_next = emitting ? (emit_index + 3'd1) : 3'd0;
-    wire [1:0]  status = response_local ? local_status : response_status;
+    wire [1:0]  status = response_local ? 2'd1 : response_status;
     wire [31:0] read_data = (response_local || (response_status != 2'd0)) ? 32'd0 : stored_data;
     reg  [7:0]  response_byte;
 
@@ -242,8 +253,15 @@ module arq_ring_node (
     assign ring_out_frame = out_frame;
 
     // HANDSHAKE, CORE SIDE
+    // A known operation whose tag equals the stored valid tag is answered from the store; any other
+    // known operation runs. Operations 2 to 7 are answered status 2 whatever their tag. Every request
+    // that is not answered from the store and does not end with status 0 clears the stored tag, so a
+    // tag that wraps onto it after accesses that did not run is never taken for a retry.
     wire        access_start = request_seen && armed && !executing && !acknowledge;
     wire        tag_hit = stored_valid && (stored_tag == request_tag);
+    wire        access_replay = access_start && request_known && tag_hit;
+    wire        access_run = access_start && request_known && !tag_hit;
+    wire        access_refuse = access_start && !request_known;
     wire        access_end = executing && reg_done;
 
     always @(posedge clk or negedge rst_n) begin
@@ -258,22 +276,24 @@ module arq_ring_node (
                 armed <= 1'b1;
             end
 
-            request_pulse <= access_start && !tag_hit;
+            request_pulse <= access_run;
 
-            if (access_start && !tag_hit) begin
+            if (access_run) begin
                 executing <= 1'b1;
             end else if (access_end) begin
                 executing <= 1'b0;
             end
 
-            if ((access_start && tag_hit) || access_end) begin
+            if (access_replay || access_refuse || access_end) begin
                 acknowledge <= 1'b1;
             end else if (!request_seen) begin
                 acknowledge <= 1'b0;
             end
 
-            if (access_end && (reg_status == 2'd0)) begin
-                stored_valid <= 1'b1;
+            if (access_end) begin
+                stored_valid <= (reg_status == 2'd0);
+            end else if (access_refuse) begin
+                stored_valid <= 1'b0;
             end
         end
     end
@@ -290,8 +310,10 @@ module arq_ring_node (
     );
 
     always @(posedge response_clk) begin
-        if (access_start && tag_hit) begin
+        if (access_replay) begin
             response_status <= 2'd0;
+        end else if (access_refuse) begin
+            response_status <= 2'd2;
         end else if (access_end) begin
             response_status <= reg_status;
         end

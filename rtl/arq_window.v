@@ -71,7 +71,7 @@ module arq_window #(
     // RECORDS
     output reg                  state_valid,
     output reg  [2:0]           state_flow,
-    output reg                  state_good,
+    output reg                  state_good,         // good verdict, committed or dropped
     output reg                  state_bad,
     output reg  [15:0]          state_start,
     output reg  [63:0]          state_bitmap,
@@ -450,7 +450,7 @@ module arq_window #(
             state_frame_end <= 1'b0;
         end else if (w2_valid) begin
             state_flow <= w2_flow;
-            state_good <= commit;
+            state_good <= !w2_bad;
             state_bad <= w2_bad;
             state_start <= commit ? advanced_start : current_start;
             state_bitmap <= commit ? shifted : current_bitmap;

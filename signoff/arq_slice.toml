@@ -53,7 +53,7 @@ reason = "four-phase request and acknowledge between the ring node's two sides, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_data", "u_ring_node.request_address"]
+from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_known", "u_ring_node.request_data", "u_ring_node.request_address"]
 reason = "request fields are loaded before the request rises and held until the acknowledge is seen, and the core side takes them on the synchronized request"
 
 [[crossing]]
@@ -79,7 +79,8 @@ reason = "ring reset from the top, asserted at once and released through the sli
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.stage2"]
-reason = "the ring side sees the core reset at once, through a reset synchronizer on ring_clk, and answers requests with status 1 until it is released"
+to = ["u_ring_node.u_core_reset_sync.stage1", "u_ring_node.u_core_reset_sync.stage2"]
+reason = "the core reset clears a reset synchronizer on ring_clk at once, however short it is; its output passes through a two-flop synchronizer that only the ring reset clears, the one view of the core reset that the ring node's ring side reads, so it answers requests with status 1 until the core reset is released"
 
 # SCAN
 [[inserted]]

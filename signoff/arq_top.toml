@@ -45,7 +45,7 @@ reason = "four-phase request and acknowledge between node 0's two sides, each th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_address"]
+from = ["u_ring_node.request_tag", "u_ring_node.request_write", "u_ring_node.request_known", "u_ring_node.request_address"]
 reason = "request fields are loaded before the request rises and held until the acknowledge is seen, and the core side takes them on the synchronized request"
 
 [[crossing]]
@@ -71,7 +71,8 @@ reason = "ring reset pin, asserted at once and released through a two-flop synch
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset_sync.stage2"]
-reason = "node 0's ring side sees the core reset at once, through a reset synchronizer on ring_clk, and answers requests with status 1 until it is released"
+to = ["u_ring_node.u_core_reset_sync.stage1", "u_ring_node.u_core_reset_sync.stage2"]
+reason = "the core reset clears a reset synchronizer on ring_clk at once, however short it is; its output passes through a two-flop synchronizer that only the ring reset clears, the one view of the core reset that node 0's ring side reads, so it answers requests with status 1 until the core reset is released"
 
 # SCAN
 # Stitching drives the slices' scan inputs from lockup latches at the top. They are held at 0 like
