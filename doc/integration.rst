@@ -819,8 +819,9 @@ transfer while the logic behind it is in reset.
        The ring keeps
        running, and a request that finds the core in reset is answered with
        status 1 and not executed.
-     - clears the ring side of every node except the request registers.
-       Traffic goes on. An access in flight is lost.
+     - held low over at least one rising edge of ``ring_clk``. Clears the
+       ring side of every node except the request registers. Traffic goes
+       on. An access in flight is lost.
    * - release
      - the top leaves reset after the second ``clk`` edge once ``rst_n``
        rises, the slices after the fourth
@@ -879,6 +880,14 @@ Transmit MAC
 - ``ack_ready`` may be held low at any beat. The header of a payload leaves
   at most 11 cycles after the frame-end beat was accepted while
   ``ack_ready`` is high (9 in the design, every bench run asserts it).
+- SSNs are 16 bits, so the transmitter must bound how far its window base
+  moves past a copy or an ACK still in flight. With a transmit window of 64:
+
+  - a copy passed by more than 32,768 - 64 SSNs counts as out of window, not
+    as a duplicate
+  - a copy passed by more than 65,536 - 128 SSNs can be taken as a new
+    segment
+  - an ACK passed by more than 65,536 - 65 SSNs decodes as new
 
 Ring master
 ~~~~~~~~~~~

@@ -32,8 +32,8 @@ Clocks and resets
        ``clk`` edges.
    * - ``ring_rst_n``
      - in
-     - Ring reset, active low. Asserted asynchronously, released after two
-       ``ring_clk`` edges.
+     - Ring reset, active low. Asserted asynchronously, held low over at least
+       one rising edge of ``ring_clk``, released after two ``ring_clk`` edges.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional use.
@@ -84,7 +84,8 @@ LPDU format
 ~~~~~~~~~~~
 
 An LPDU is 17 beats. At most one LPDU starts in any 17 cycles, and frame ends
-are at least 64 cycles apart.
+are at least 64 cycles apart. Both spacings start afresh when
+``ingress_tready`` rises after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,8 @@ which clears the reassembly state without closing the frames in progress.
 
 A frame is aborted (``egress_tuser[0]`` on its last beat) when its flow is
 restarted. Its last beat may then carry no byte (``egress_tkeep`` 0), which
-no other beat does. Bytes of a flow from a reset or restart up to its first
+no other beat does. An aborted frame holds every byte of the flow read before
+the restart. Bytes of a flow from a reset or restart up to its first
 frame start are discarded and counted, padding flag or not. After that, with
 the padding flag, bytes from the padding offset up to the next frame start
 are discarded and not counted.
@@ -271,7 +273,8 @@ valid at most 11 cycles after the cycle in which the beat carrying that frame
 end was accepted. The design gives 9; the plan has the schedule.
 
 Every ``state_*`` record reaches the mirror 8 cycles after its LPDU's last
-beat was accepted, so records and frame ends keep their order.
+beat was accepted, and an entry read in that cycle includes it, so records
+and frame ends keep their order.
 
 Both beats of an entry come from one read of the flow's window into an 80-bit
 entry register. The read is made in the cycle before the entry's first beat
@@ -281,10 +284,12 @@ first beat. Records that land later, or while ``ack_ready`` is low, change
 the mirror but not the entry register.
 
 A frame end that arrives while a payload is being sent makes a pending
-payload, which starts after the last beat of the current one. Further frame
+payload, which starts after the last beat of the current one: its header is
+valid in the cycle after that last beat is accepted. Further frame
 ends before the pending payload starts are merged into it and counted in its
 header. No frame end is dropped. The flows listed in a payload are fixed when
-its header is decided, so every LPDU with a good verdict whose beat 16 was
+its header is decided (in the cycle before the header is first valid), so
+every LPDU with a good verdict whose beat 16 was
 accepted no later than the frame-end beat is listed in the payload that the
 frame end starts.
 
@@ -341,7 +346,8 @@ one idle byte between packets.
      - Read data, least significant byte first (0 for writes)
 
 Operations: 0 read, 1 write. Status: 0 done, 1 core in reset (not executed),
-2 no such register (not executed), 3 busy (not executed).
+2 no such register (not executed), 3 busy (not executed). Status 1 wins over
+status 2.
 
 Operations 2 to 7 are answered with status 2 and not executed.
 
@@ -457,7 +463,8 @@ Slice, nodes 1 to 4 (flow f is the slice's local flow, 0 to 3):
    * - 0x02
      - ``restart``
      - W
-     - Restart: bits 15:0 the new start SSN, bits 18:16 the local flow. Busy
+     - Restart: bits 15:0 the new start SSN, bits 18:16 the local flow. Bits
+       31:19 are ignored. Busy
        (status 3) while a restart walk runs. No such register (status 2) for
        a flow at or above ``FLOWS_PER_SLICE``, which wins over busy. Reads
        return 0.
@@ -536,7 +543,7 @@ aborted last beat on egress) and loads S = R, an empty bitmap and u = 0. A
 walk's end clears bit 8 of ``status``. After it, bytes of f up to the next
 frame start are discarded. An LPDU that the restart drops counts as out of
 window, even if its header check had found a duplicate or no slot, unless its
-verdict is bad.
+verdict is bad. A restart leaves ``flow_enable`` as it is.
 
 Where requests meet
 -------------------
