@@ -1,7 +1,7 @@
 # CHECKS OUTSIDE SIGN-OFF
-# Scan shift, four-state reset, flat timing, the manufacturability rules, antennas at slice pins and the
-# targets that sign-off does not measure. Each check fails when an input is missing, and each has a
-# self-test that shows it failing on a bad input from tests/cases.
+# Scan shift, four-state reset, the ring node's reset crossing, flat timing, the manufacturability rules,
+# antennas at slice pins and the targets that sign-off does not measure. Each check fails when an input is
+# missing, and each has a self-test that shows it failing on a bad input from tests/cases.
 CHECKS := $(BUILD)/checks
 CHECK_CORNERS := slow typ fast
 CHECK_MODES := func shift
@@ -101,11 +101,12 @@ check-scan-selftest: $(CHECKS)/selftest_scan/scan/shift.log
 	grep -q 'SCAN SHIFT FAIL: 1 of 9 chains' $<
 
 # FOUR-STATE RESET
-# The top from x through both resets, with one LPDU and its ACK, in the simulator's four-state mode:
-# on the RTL, or on the netlists once the top has one (FOUR_STATE_SOURCE = netlist).
-FOUR_STATE_SOURCE ?= rtl
+# The top from x through both resets, with one LPDU and its ACK, in the simulator's four-state mode, on
+# the final netlists of both levels, which flow/physical.mk names in NETLIST_LEVEL, with the kit's cell
+# and SRAM models. FOUR_STATE_SOURCE = rtl runs it on the RTL instead.
+FOUR_STATE_SOURCE ?= netlist
 FOUR_STATE_FILES_rtl = -Irtl $(RTL_SOURCES)
-FOUR_STATE_FILES_netlist = $(SCAN_NETLIST_arq_slice) $(SCAN_NETLIST_arq_top)
+FOUR_STATE_FILES_netlist = $(NETLIST_arq_slice) $(NETLIST_arq_top)
 
 # $(call four_state_rule,NAME,FILES,FILE_VARIABLES) runs the four-state testbench on FILES into build/checks/NAME.
 define four_state_rule
@@ -118,7 +119,7 @@ $(CHECKS)/$(1)/four_state.log: FORCE checks/four_state/four_state_tb.v $(CHECKS)
 	mv $$@.new $$@
 endef
 FOUR_STATE_REQUIRED_rtl := RTL_SOURCES
-FOUR_STATE_REQUIRED_netlist := SCAN_NETLIST_arq_slice SCAN_NETLIST_arq_top
+FOUR_STATE_REQUIRED_netlist := NETLIST_arq_slice NETLIST_arq_top
 FOUR_STATE_CASE := tests/cases/four_state_unreset.v
 $(eval $(call four_state_rule,four_state_$(FOUR_STATE_SOURCE),$(FOUR_STATE_FILES_$(FOUR_STATE_SOURCE)),$(FOUR_STATE_REQUIRED_$(FOUR_STATE_SOURCE))))
 $(eval $(call four_state_rule,selftest_four_state,$(FOUR_STATE_CASE),FOUR_STATE_CASE))
@@ -305,10 +306,13 @@ check-targets-selftest: checks/targets.tcl $(wildcard $(TARGET_CASE)/*)
 	grep -q '^slice pin antennas  *FAIL  stand-in report .* is missing or empty$$' $(CHECKS)/selftest_targets/shared_tool_missing.txt
 
 # ALL CHECKS
-checks: check-scan-slice check-scan-top check-four-state check-rules check-flat-timing check-block-antennas check-targets
-checks-selftest: check-scan-selftest check-four-state-selftest check-rules-selftest check-flat-timing-selftest \
-    check-block-antennas-selftest check-targets-selftest
+checks: check-scan-slice check-scan-top check-four-state check-ring-node-reset check-rules check-flat-timing \
+    check-block-antennas check-targets
+checks-selftest: check-scan-selftest check-four-state-selftest check-ring-node-reset-selftest check-rules-selftest \
+    check-flat-timing-selftest check-block-antennas-selftest check-targets-selftest
 
 .PHONY: checks checks-selftest check-scan-slice check-scan-top check-scan-selftest check-four-state \
     check-four-state-selftest check-rules check-rules-selftest check-flat-timing check-flat-timing-selftest \
     check-block-antennas check-block-antennas-selftest check-targets check-targets-selftest
+
+include checks/ring_node/ring_node.mk

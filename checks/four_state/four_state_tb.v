@@ -113,6 +113,21 @@ always @(negedge clk) begin : sample
     end
 end
 
+// START
+// A run in which every control is known before the resets has not started from x, so it cannot pass.
+integer unknown_at_start = 0;
+
+initial begin : start
+    integer index;
+    #0.5;
+    for (index = 0; index < CONTROLS; index = index + 1) begin
+        if (controls[index] !== 1'b0 && controls[index] !== 1'b1) begin
+            unknown_at_start = unknown_at_start + 1;
+        end
+    end
+    $display("%0d of %0d controls unknown before the resets", unknown_at_start, CONTROLS);
+end
+
 // STIMULUS
 // One LPDU of flow 0, with a wrong CRC, that ends a PHY frame, so that records, a drop and an ACK
 // payload pass while the controls are watched.
@@ -141,6 +156,7 @@ initial begin : run
     integer cycle;
     integer failures;
     integer acks;
+    reg sent;
     for (index = 0; index < CONTROLS; index = index + 1) begin
         unknown[index] = 0;
     end
@@ -158,6 +174,7 @@ initial begin : run
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
+    sent = 1'b0;
     cycle = 0;
     while (ingress_tready !== 1'b1 && cycle < 32) begin
         @(negedge clk);
@@ -165,6 +182,7 @@ initial begin : run
     end
     if (ingress_tready === 1'b1) begin
         send_lpdu();
+        sent = 1'b1;
     end else begin
         $display("ingress_tready did not rise within 32 cycles of the reset release, no LPDU sent");
     end
@@ -183,6 +201,10 @@ initial begin : run
     $display("%0d cycles with ack_valid high", acks);
     if (failures != 0) begin
         $error("FOUR-STATE FAIL: %0d of %0d controls unknown after reset", failures, CONTROLS);
+    end else if (unknown_at_start == 0) begin
+        $error("FOUR-STATE FAIL: no control unknown before the resets");
+    end else if (!sent || acks == 0) begin
+        $error("FOUR-STATE FAIL: the LPDU or its ACK did not pass");
     end else begin
         $display("FOUR-STATE PASS: %0d controls known in %0d samples", CONTROLS, samples);
     end
