@@ -68,7 +68,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=loss +seed=1",
-      "+test=lost_ack +seed=1",
       "+test=window +seed=1",
       "+test=errors +seed=1",
       "+test=slots +seed=1",
