@@ -823,6 +823,13 @@ set align_tolerance 0.02
 set align_headroom 0.05
 set align_rounds 5
 
+# Cells are added in the first two rounds and changed in the later ones. At the top a chain may also
+# grow in the third round: at 1.3, 24 single port registers of the parser and the ACK builder kept two
+# buffers each after the second round, about 0.2 ns below the aim, since no change of the last buffer
+# closed the gap, and flat timing read 0.3005 ns of skew. Cells added as late as the fourth round
+# overshot the aim by 0.1 ns with no round left to mend it.
+set align_insert_rounds [expr {[llength $hardened_blocks] ? 3 : 2}]
+
 # Delay cells by the gain that they gave ahead of a leaf in the first gated layouts, the largest last;
 # each level measures its own in the first round. A single register's cell drives its clock pin, so it
 # is a buffer.
@@ -1064,8 +1071,7 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
             continue
         }
         if {[dict exists $delays $key]} {
-            # the last cell of the group's chain takes the rest of the gap; a second cell is added in
-            # the second round at the latest
+            # the last cell of the group's chain takes the rest of the gap, or another cell is added
             set cell [lindex [dict get $delays $key] end]
             set master [[$cell getMaster] getName]
             if {abs($gap) <= $align_tolerance} {
@@ -1073,7 +1079,7 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
             }
             set wanted [expr {[dict get $::delay_gain $master] + $gap}]
             set last [lindex $ladder end]
-            if {$round <= 2 && $wanted > [dict get $::delay_gain $last] + $align_tolerance} {
+            if {$round <= $align_insert_rounds && $wanted > [dict get $::delay_gain $last] + $align_tolerance} {
                 if {$master ne $last} {
                     $cell swapMaster [[ord::get_db] findMaster $last]
                 }
@@ -1088,7 +1094,7 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
                     incr changed
                 }
             }
-        } elseif {$round <= 2 && $gap > $align_tolerance} {
+        } elseif {$round <= $align_insert_rounds && $gap > $align_tolerance} {
             set cell [insert_delay $group [nearest_rung $ladder [expr {min($gap, [dict get $::delay_gain [lindex $ladder end]])}]]]
             dict set delays $key [list $cell]
             lappend added_cells $cell
@@ -1151,7 +1157,7 @@ if {[lindex [corner_slacks] 2] < 0.05} {
 # this flow read +0.074 ns, a seventh of the latency apart, and still -0.027 ns with a tenth in hand.
 # Each output of a level with hardened blocks whose hold slack is under the margin plus a fifth of
 # the top registers' mean latency at the fast corner has the buffer that drives it alone replaced by
-# the smallest delay cell that covers it. Their setup has over 3 ns to spare.
+# the smallest delay cell that covers it. Most have over 3 ns of setup to spare.
 if {[llength $hardened_blocks]} {
     set latencies {}
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -1186,6 +1192,27 @@ if {[llength $hardened_blocks]} {
         route_edits
         extract_again
         report_state "After the output delay cells"
+    }
+
+    # SETUP AFTER THE DELAY CELLS
+    # A delay cell adds about 1 ns, which an output with a long path behind its buffer cannot spare:
+    # at 1.3 ack_data[49], from the ACK builder's beat select, read -0.139 ns here and -0.124 ns in flat
+    # timing. Gates on such paths are sized up in place, and hold is repaired again if that took it
+    # under its margin.
+    if {[llength $slowed] && [lindex [corner_slacks] 0] < 0.1} {
+        report_checks -path_delay max -group_path_count 3 -format end
+        start_edits
+        repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+        route_edits
+        extract_again
+        report_state "After the setup sizing"
+        if {[lindex [corner_slacks] 2] < 0.05} {
+            start_edits
+            repair_timing -hold -hold_margin 0.05
+            route_edits
+            extract_again
+            report_state "After the second hold repair"
+        }
     }
 }
 
