@@ -276,8 +276,8 @@ set report [open $report_file w]
 puts $report "flat timing of $::env(FLAT_TOP) with $instances, mode $mode, corner $corner"
 puts $report "annotation unannotated $unannotated partial $partial dangling $dangling"
 puts $report "constraints faults $setup_faults"
-puts $report [format "setup worst %.3f total %.3f" $setup $setup_total]
-puts $report [format "hold worst %.3f total %.3f" $hold $hold_total]
+puts $report [format "setup worst %.4f total %.4f" $setup $setup_total]
+puts $report [format "hold worst %.4f total %.4f" $hold $hold_total]
 dict for {group pins} $groups {
     puts $report "latency $group [summary [arrivals $pins]]"
 }
@@ -285,7 +285,7 @@ puts $report [format "insertion delay %.3f" $insertion]
 if {$port_skew eq ""} {
     puts $report "port registers none"
 } else {
-    puts $report [format "port registers skew %.3f over %d pins" $port_skew [llength $port_arrivals]]
+    puts $report [format "port registers skew %.4f over %d pins" $port_skew [llength $port_arrivals]]
 }
 close $report
 

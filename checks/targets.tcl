@@ -177,7 +177,7 @@ if {$step eq "shared"} {
             ![regexp {insertion delay ([0-9.]+)} $text -> insertion]} {
             error "$path: unparsed flat timing report"
         }
-        judge "port register skew $corner" [expr {$skew <= 0.30}] [format "%.3f ns over %d clock pins (0.30 ns), mode %s" $skew $pins $mode]
+        judge "port register skew $corner" [expr {$skew <= 0.30}] [format "%.4f ns over %d clock pins (0.30 ns), mode %s" $skew $pins $mode]
         set latencies [regexp -all -inline -line {^latency (\S+) .*max ([0-9.]+) ns$} $text]
         set levels [lmap {line group max} $latencies {format "%s %.3f" $group $max}]
         puts $report [format "%-24s %s  %s" "insertion delay $corner" figure \
