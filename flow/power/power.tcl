@@ -22,8 +22,9 @@ foreach port [get_ports *] {
 report_power
 
 # CLOCK TREE
-# Cells reached from the clock ports through buffers, inverters and clock gates; a flop, a latch or
-# a macro ends the walk.
+# Cells reached from the clock ports through buffers, inverters, delay cells and clock gates; a flop,
+# a latch or a macro ends the walk. The alignment's delay cells stand in the tree, with leaves behind
+# them.
 set block [ord::get_db_block]
 set edges [open $::env(POWER_OUT).tree w]
 set nets {}
@@ -40,7 +41,7 @@ while {[llength $nets]} {
         puts $edges "[$net getName]\t[$inst getName]\t$master\t$pin"
         set plain [string map {\\ {}} [$inst getName]]
         if {[dict exists $tree $plain]} continue
-        set through [expr {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master] || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")}]
+        set through [expr {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master] || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")}]
         if {!$through} continue
         dict set tree $plain $master
         foreach out [$inst getITerms] {
