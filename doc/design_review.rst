@@ -264,3 +264,72 @@ or layout run that covers it.
        (runs/31-port-register-alignment.rst)
      - passes: flat skew 0.283 / 0.150 / 0.115 ns at slow / typical / fast
        on the 1.2 layouts (runs/31-port-register-alignment.rst)
+   * - 255 accesses to one node that do not run (answered status 2 by the
+       register block, or operations 2 to 7) bring the master's tag counter
+       back to the tag of the last access that ran. The new access is
+       answered status 0 from the stored response and does not run, so a
+       write is lost.
+     - serious
+     - Every request that is not answered with status 0 clears the stored
+       tag's valid bit, whatever its operation. Operations 2 to 7 reach the
+       core side, which answers them status 2 and clears the bit.
+     - ``+test=ring``: a write to node 1, 255 reads of an address with no
+       register, a write whose tag wraps onto the first, a read back; then
+       the same with operations 2 to 7. On 1.2's RTL it fails (register 01
+       reads ``0000000a``, expected ``00000005``)
+     - passes (bench, 19acbed; gate simulation in the sign-off's runs of the
+       1.3 layouts)
+   * - The core reset clears the ring side's ``core_ready`` at any point of
+       the ``ring_clk`` cycle, and three ring-side registers sample it. With
+       ``request`` cleared and ``response_ready`` not, the node never
+       answers again and the ring stops; with ``response_ready`` set and
+       ``local_status`` not, a cut write is answered status 2 and lost.
+       Zero-delay simulation cannot show it.
+     - serious
+     - ``core_ready`` passes through an ``arq_sync`` on ``ring_clk`` that
+       only the ring reset clears, and every ring-side register reads that
+       one view. The sign-off's crossing entry of the core reset names only
+       the reset synchronizer on ``ring_clk``.
+     - ``make check-ring-node-reset``: the node synthesized to generic
+       gates, each ``ring_clk`` flop's D input 0.3 ns late in turn while a
+       core reset cuts a write or a read 0.1 ns before each of ten
+       ``ring_clk`` edges; its self-test runs 1.2's node (4 of 87 variants
+       fail, no answer with ``response_ready`` late, status 2 with
+       ``local_status`` late)
+     - passes: 87 of 87 variants (a1b8ff1); release and removal of the
+       resets and delays on ``clk`` flops are not varied
+   * - A flow's ACK payload is lost, and the transmitter resends the same
+       LPDUs. They are duplicates, so they are never listed, and a
+       transmitter whose window is full can only resend: the flow stalls.
+     - serious
+     - ``state_good`` marks every good verdict, committed or dropped, so
+       such a flow is listed with its window; the entry's good count counts
+       the same LPDUs.
+     - ``+test=window`` starts with the case: flow 7 sends SSN 0 to 2 with
+       a frame end, then the same three again, and the second payload must
+       list flow 7 with start 3. On 1.2's RTL it fails (flow 7 not listed)
+     - passes (bench, c7f5832)
+   * - In scan shift ``test_mode`` bypasses every reset synchronizer, yet
+       the reset pins kept their functional exceptions (a 40 ns bound and
+       no hold check), so about 7,650 asynchronous resets had no removal
+       check, and the hand-off's shift constraints carried them.
+     - serious
+     - The exceptions hold in the functional mode only. In shift both
+       resets are held at 1 by case analysis, as the scan test protocol
+       holds them.
+     - sign-off timing of both modes and the hand-off's readback of its
+       shift constraints
+     - passes (sign-off of the 1.3 layouts)
+   * - The four-state reset check ran on the RTL, whose ``if`` and ``case``
+       hide the unknowns that gates spread, and which has none of the
+       netlists' scan flops, latch clock gates, tie cells or lockup
+       latches.
+     - minor
+     - The check runs on the final netlists of both levels with the kit's
+       cell and SRAM models, and fails when a netlist is missing or no
+       control starts unknown.
+     - ``make check-four-state`` and its self-test
+     - passes on the 1.3 netlists: 15 controls known in 427 samples. Node
+       0's ``in_pass`` (not a control) stays unknown, since the ring head's
+       delay line has no reset and the check's ring reset spans one
+       ``ring_clk`` edge

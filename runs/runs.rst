@@ -396,6 +396,72 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 1,704,342 / 8,011,652
      - `release 1.2 <33-release-1.2.rst>`_
+   * - 34
+     - 19acbed
+     - both
+     - whole flow on a new machine and whole sign-off (slice: record only fails; top: design, levels and record fail)
+     - +0.964 / +0.152
+     - 0
+     - +0.108 / +0.087
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
+   * - 35
+     - 9876cf4
+     - both
+     - ``signoff --record`` (SIGNOFF PASS both); flat timing fails (-0.124 at ``ack_data[49]``), skew 0.30046
+     - +0.964 / +0.152
+     - 0
+     - +0.108 / +0.087
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
+   * - 36
+     - not committed
+     - top
+     - final ECO with setup sizing behind the output delay cells: flat setup +0.154, skew 0.3005
+     - +0.156 (flow)
+     - 0
+     - +0.081 (flow)
+     - none
+     - 0
+     - 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
+   * - 37
+     - not committed
+     - top
+     - alignment cells up to the fourth round: flat skew 0.3080, setup +0.066; not used
+     - +0.083 (flow)
+     - 0
+     - +0.080 (flow)
+     - none
+     - 0
+     - 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
+   * - 38
+     - 0c6bd67
+     - top
+     - final ECO with sizing and a third alignment round, ``signoff --record`` (SIGNOFF PASS), ``make checks``, ``make power``, density
+     - +0.964 / +0.223
+     - 0
+     - +0.108 / +0.087
+     - none
+     - 0
+     - 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
+   * - 39
+     - 0c6bd67
+     - both
+     - clean-checkout ``make release`` (SIGNOFF PASS both, every project check passing)
+     - +0.964 / +0.223
+     - 0
+     - +0.108 / +0.087
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -452,3 +518,7 @@ register alignment in
 SRAM column at 56% in `slice column <32-slice-column.rst>`_, and runs 28 to
 33, the release of 1.2 with its record, density and power, in
 `release 1.2 <33-release-1.2.rst>`_.
+
+Runs 34 to 39, the release of 1.3 with its three RTL mends, the ECO's setup
+sizing and third alignment round, its record, density and power, are
+recorded in `release 1.3 <34-release-1.3.rst>`_.
