@@ -14,33 +14,28 @@ What the ports and registers do is specified in the interface specification
 the plan (Cleavers-ARQ plan). These notes give what the chip needs from the
 block and what the block needs from the chip.
 
-Unless a table says otherwise, figures come from the release run of 1.2:
-the whole sign-off of each level with the release bars and the project's
-checks, from a clean checkout of commit 1e984bf (runs/33, "the release
-layouts of 1.2" below), and the sign-off record runs on the same layouts,
-which pass at both levels. Release 1.2 keeps the clock gates and the
-clustered clock tree of 1.1. It adds an antenna diode beside each slice
-input other than the clocks (runs/30), aligns the port registers of both
-levels on the extracted routes in the final ECO (runs/31) and builds the
-slice's SRAM column on 282 rows, so that the slice and the top are smaller
-(runs/32).
+Unless a table says otherwise, figures come from the layouts of release 1.3
+(runs/34, "the 1.3 layouts" below): the whole sign-off of each level, run as
+the sign-off record (``signoff run --record``), and the project's checks and
+``make power`` on the same layouts. Release 1.3 keeps the clock gates and
+the clustered clock tree of 1.1, and the pin diodes, the port register
+alignment and the 282-row SRAM column of 1.2 (runs/30 to runs/32). It
+mends three faults of the RTL, holds both resets at 1 in scan shift, and
+sizes gates behind the top's output delay cells in the final ECO (runs/34).
 
-The two misses of 1.1 are met. The slice's utilization at placement is
-56.04% against the specification's 56% (55.21% at 1.1), and the flat port
-register skew at the slow corner is 0.283 ns against 0.30 ns (0.371 ns at
-1.1, see `Clock latency and skew`_). The rule report is clean and the
+The slice's utilization at placement is
+56.01% against the specification's 56% (56.04% at 1.2), and the flat port
+register skew at the slow corner is 0.259 ns against 0.30 ns (0.283 ns at
+1.2, see `Clock latency and skew`_). The rule report is clean and the
 project's checks pass. signoff/pending now holds a single row, the
 antennas at the slice pins, which is a fault of the sign-off command with a
 stand-in check that passes (see `Hand-off views`_).
 
-The release run of 1e984bf passed every check of both sign-offs but the
-record check, whose figures in runs/signoff.csv were then still 1.1's, and
-the top's levels check, which follows the slice's verdict. The record runs
-(``signoff run --record``) then wrote 1.2's figures and gave SIGNOFF PASS at
-both levels. The clean-checkout release runs of e2d1d24, the record's
-commit, and of 63644da, release 1.2, gave SIGNOFF PASS at both levels with
-the release bars and every project check passing, on the same layouts
-(runs/33).
+The record runs of the 1.3 layouts gave SIGNOFF PASS at both levels, and
+every project check of ``make -k checks`` passed on the same layouts. The
+clean-checkout release run of 0c6bd67 gave SIGNOFF PASS at both levels with
+the release bars and every project check passing, with the same final DEF
+files (runs/34).
 
 Hand-off views
 --------------
@@ -111,20 +106,21 @@ Some properties of the views that the chip team will meet:
 - The layouts hold filler cells but no metal fill. Density fill is left to
   the chip, whose fill then covers the block's outline too. ``make density``
   runs the sign-off's DRC with the kit's density rules on the GDS files with
-  the SRAMs' layout and, at the top, the slices' merged in. On the release
-  layouts of 1.2 (runs/33) it fails only minimum rules, as on 1.0's
-  (runs/24): at the top global Activ 31.99%, Metal1 25.95%, Metal2 to
-  Metal4 20.33 to 21.08%, Metal5 7.31% and TopMetal2 9.71% (35%, and 25%
-  for TopMetal2), and the 25% minimum of the 800 um windows on Metal1 to
-  Metal5 (16, 30, 25, 29 and 45 markers). In the slice Activ is 33.27%, Metal1 26.91%,
-  Metal2 to Metal4 21.41 to 22.74%, Metal5 7.89% and TopMetal2 0%. GatPoly
-  (21.45% at the top) and TopMetal1 (45.50%) pass, and no maximum rule has
-  a marker, so fill alone brings every layer into range; Metal5 needs the
-  most.
+  the SRAMs' layout and, at the top, the slices' merged in. On the 1.3
+  layouts (runs/34) it fails only minimum rules: at the top global Activ
+  31.96%, Metal1 25.91%, Metal2 to Metal4 20.28 to 21.17%, Metal5 7.21% and
+  TopMetal2 9.71% (35%, and 25% for TopMetal2), and the 25% minimum of the
+  800 um windows on Metal1 to Metal5 (14, 30, 26, 30 and 45 markers). In the
+  slice Activ is 33.25%, Metal1 26.89%, Metal2 to Metal4 21.30 to 22.72%,
+  Metal5 7.76% and TopMetal2 0%. GatPoly (21.46% at the top) and TopMetal1
+  (45.50%) pass, and no maximum rule has a marker, so fill alone brings
+  every layer into range; Metal5 needs the most.
 - Sign-off's DRC runs the kit's 590 main rules on each level, with the level
-  below as a black box (the SRAMs are the kit's). As the sign-off does for a
-  release of over 10,000 cells, the kit's extra rules were not run at either
-  level. Neither level has a violation on the release layouts of 1.2. The
+  below as a black box (the SRAMs are the kit's). The slice's record run on
+  the 1.3 layouts also ran the kit's extra rules (862 rules in all). The
+  release run leaves them out at both levels, as the sign-off does for a
+  release of over 10,000 cells, and the top's configuration leaves them out
+  in every run. Neither level has a violation on the 1.3 layouts. The
   density rules are left out of those runs and stand apart, as above.
 - The sign-off's antenna check passes both routed levels (no net over a
   rule). At the top it counts a slice input as a gate of the area that the
@@ -134,24 +130,22 @@ Some properties of the views that the chip team will meet:
 - ``make check-block-antennas`` stands in for it. It is the router's check
   of the top's final routes with each slice pin's metal and diode area taken
   from the slice's abstract, and it fails on any net over the ratio. On the
-  release layouts of 1.1 it found 4 nets over the ratio of 200, all into
-  slice inputs on Metal3: ``lpdu_data[34]`` at 209.23 and ``lpdu_data[35]``
-  at 346.26, of slices 1 to 3 (runs/30). On the release layouts of 1.2 it
-  finds none. It evaluates all 404 slice input pins, on 267 nets, and the
-  worst ratio at a slice pin is 172.18 against 200
-  (``u_slice1/lpdu_data[60]``, Metal3). The worst net into a slice reads
-  182.76 against 200 at the input of a top buffer
+  1.3 layouts it finds none, as on those of 1.2. It evaluates all 404 slice
+  input pins, on 302 nets, and the worst ratio at a slice pin is 193.84
+  against 200 (``u_slice1/ring_in_data[0]``, Metal4). The worst net into a
+  slice reads 198.54 against 200 at the input of a top buffer
   (build/checks/block_antennas).
 - Each slice holds 99 pin diodes (``sg13g2_antennanp``) and none from the
   router's repair. One diode stands at the row's east end beside each input
-  other than ``clk`` and ``ring_clk``. On 93 of these inputs the slice's
+  other than ``clk`` and ``ring_clk``. On 88 of these inputs the slice's
   router joins it to the pin, and the slice's abstract gives its diffusion
-  area (ANTENNADIFFAREA). On the other six
-  (``ring_in_data[0]`` to ``ring_in_data[2]``, ``ring_in_frame``,
-  ``scan_en`` and ``test_mode``) the final ECO's port buffer stands between
-  the pin and its diode, so the pin's net reaches only the buffer's gate.
-  The top holds 6 diodes, all from the router's repair after global
-  routing, and none beside a slice pin, since no row lies within the
+  area (ANTENNADIFFAREA). On the other eleven (``ring_in_data[0]`` to
+  ``ring_in_data[3]``, ``ring_in_data[5]`` to ``ring_in_data[7]``,
+  ``ring_in_frame``, ``rst_n``, ``scan_en`` and ``test_mode``) a buffer
+  stands between the pin and its diode (the final ECO's port buffer, and at
+  ``rst_n`` a buffer of the repair stage), so the pin's net reaches only the
+  buffer's gate. The top holds 3 diodes, all from the router's repair after
+  global routing, and none beside a slice pin, since no row lies within the
   slices' 20 um halo (build/arq_slice/cell_classes.txt and
   build/arq_top/cell_classes.txt).
 - The chip's antenna check at the block's pins should add the pin metal that
@@ -159,14 +153,14 @@ Some properties of the views that the chip team will meet:
   the router does. A check that counts only the gate area, as the sign-off's
   does at a block pin, leaves the block's share out. The strict copy of the
   kit's antenna deck of 1.0 (runs/23), which counts each layer's metal up to
-  the joining of the driver, read the merged top GDS of the 1.2 layouts
-  with no marker (runs/30); it was not run on the 1.1 layouts.
+  the joining of the driver, read the merged top GDS of the 1.3 layouts
+  with no marker (runs/34), as it did on the 1.2 layouts (runs/30).
 
 Outline and pins
 ----------------
 
 ``arq_top`` is a rectangle of 3,618.24 x 2,214.24 um, 8,011,652 um2 (read
-from its LEF and DEF and the sign-off's report, the release layouts of 1.2).
+from its LEF and DEF and the sign-off's report, the 1.3 layouts).
 Its height is exactly 1,318 periods of 1.68 um and its width 7,538 sites of
 0.48 um (both sides divided by the period and the site width leave no
 remainder). Inside, two columns of two slices stand about a vertical spine,
@@ -174,13 +168,11 @@ with 20.16 um channels between the slices and to the die edge.
 
 Each slice is 1,608.48 x 1,076.88 um (read from its LEF), with 282 rows in
 its core of 1,598.88 x 1,065.96 um (its DEF). Its sides are also whole
-numbers of periods and sites (641 and 3,351). The slice is 11.52 um narrower
-and 8.40 um lower than at 1.1 (1,620.00 x 1,085.28 um, runs/32), so the top
-is 16.80 um lower than 1.1's (3,638.88 x 2,231.04 um). The floorplan sizes
-the spine's rows from the top's own cells, so on the lower die they are
-2.40 um wider than at 1.1, and the top is 20.64 um narrower in all. The
-spine's rows, 574 rows of 668 sites or 320.64 x 2,169.72 um, are the top's
-core in the sign-off's report and in the DEF's ROW statements.
+numbers of periods and sites (641 and 3,351). The floorplan sizes the
+spine's rows from the top's own cells. The slice, the spine's rows and the
+top have the same sizes as at 1.2. The spine's rows, 574 rows of 668 sites
+or 320.64 x 2,169.72 um, are the top's core in the sign-off's report and in
+the DEF's ROW statements.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +256,7 @@ westmost of its bus).
 
 The 111 south pins and 150 north pins are all the block's signal ports. No
 signal pin stands on the east or west edge. The centers are those of the
-top's LEF of 1.2, where the spine and so every group lie 11.52 um further
-west than at 1.1.
+top's LEF of 1.3, the same as at 1.2.
 
 Supply pins
 ~~~~~~~~~~~
@@ -273,7 +264,7 @@ Supply pins
 ``VDD`` and ``VSS`` are TopMetal2 stripes, 5.0 um wide, that run east to west
 across the whole die. ``VSS`` has 22 stripes and ``VDD`` 21, each at a pitch
 of 100.8 um, and the two nets alternate 50.4 um apart. The stripes are the
-same as at 1.1, read from the pin shapes of the top's LEF and DEF of 1.2.
+same as at 1.2, read from the pin shapes of the top's LEF and DEF of 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +315,9 @@ meets the block only at its pins, its supply stripes and the reserved
 tracks. The slice's LEF keeps Metal5 closed, since the top keeps the tracks
 itself.
 
-The rule report on the release layouts of 1.2 (runs/33) counts no block
-shape on a reserved track: 130,209 Metal5 shapes in the slice and 100,293 at
-the top (build/checks/rule_report.txt). The top's LEF closes Metal5 with
+The rule report on the 1.3 layouts (runs/34) counts no block shape on a
+reserved track: 129,588 Metal5 shapes in the slice and 101,939 at the top
+(build/checks/rule_report.txt). The top's LEF closes Metal5 with
 1,318 rectangles, one between each two of its 1,319 reserved tracks.
 
 Clocks and port timing
@@ -357,9 +348,9 @@ Clock gates
 
 From release 1.1 most register groups of ``clk`` run behind clock gates
 (``arq_clock_gate``, an ``sg13g2_slgcp_1``), which is where the power of
-1.1 comes from. Counted in the final netlists of the release layouts of 1.2,
-with each flop's clock traced back through buffers and delay cells to a gate
-or a clock port, the counts are those of 1.1:
+1.1 comes from. Counted in the final netlists of the 1.3 layouts, with each
+flop's clock traced back through buffers and delay cells to a gate or a
+clock port, the gates and the flops behind them are those of 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -370,14 +361,14 @@ or a clock port, the counts are those of 1.1:
      - Gated groups (gates, flops)
    * - top
      - 53
-     - 3,179 of 4,560
+     - 3,179 of 4,561
      - frame buffer words of the merger (20, 1,580), ACK builder flow
        mirrors, entries and payload number (30, 1,397, gated since 1.0),
        merger skid register (1, 80), top counters (1, 80), node 0 stored
        response (1, 42)
    * - each slice
      - 39
-     - 2,698 of 2,999
+     - 2,698 of 3,000
      - reassembler entries, alignment and segment state (9, 817), window
        flow state, record and W1/W2 registers (8, 598), receive stages,
        pairs, header, beat and verdict registers (9, 519), register
@@ -406,10 +397,10 @@ Each budget is the share of the period that the chip's side of the port may
 use, counted from the clock edge as it arrives at a reference register inside
 the block. At each level that is the register whose clock arrival is nearest
 the mean arrival of the level's own registers of that clock, at every corner.
-The slices and clock gates do not count in the mean. In the release
-layouts of 1.2 the reference of ``clk`` is
-``u_merger.g_slice[2].u_buffer.g_entry[2].beat_q[35]`` and that of
-``ring_clk`` is ``ring_delay[13]`` (build/handoff/arq_top_func.sdc).
+The slices and clock gates do not count in the mean. In the 1.3
+layouts the reference of ``clk`` is
+``u_merger.g_slice[2].u_buffer.g_entry[4].beat_q[54]`` and that of
+``ring_clk`` is ``ring_delay[6]`` (build/handoff/arq_top_func.sdc).
 
 .. list-table::
    :header-rows: 1
@@ -493,48 +484,48 @@ Latencies are counted from the block's clock pin.
      - Fast
      - Made by
    * - ``clk``: mean at the top's port registers (629 pins), and range
-     - 3.446 (3.290 to 3.586)
-     - 2.158 (2.048 to 2.260)
-     - 1.467 (1.385 to 1.551)
-     - the views' sessions of the release layouts of 1.2 (runs/33),
+     - 3.146 (3.012 to 3.460)
+     - 1.968 (1.875 to 2.162)
+     - 1.336 (1.266 to 1.466)
+     - the views' sessions of the 1.3 layouts (runs/34),
        build/arq_top/arq_top_CORNER.latency
    * - ``clk``: mean at the top's own registers, the budgets' reference
-     - 3.403
-     - 2.131
-     - 1.441
-     - whole sign-off of the release layouts of 1.2 (runs/33)
+     - 3.175
+     - 1.982
+     - 1.333
+     - whole sign-off of the 1.3 layouts (runs/34)
    * - ``clk``: skew of the top's port registers from that mean (637 pins)
-     - 0.175
-     - 0.120
-     - 0.100
-     - whole sign-off (runs/33) (at most 0.5; at slow
-       ``u_registers.g_counter[1].count[12]``, 0.175 ns early)
+     - 0.246
+     - 0.141
+     - 0.099
+     - whole sign-off (runs/34) (at most 0.5; at slow
+       ``u_parser.data_q[9]``, 0.246 ns late)
    * - ``clk``: skew of the port registers of both levels, flat (1,723 pins)
-     - 0.283
-     - 0.150
-     - 0.115
-     - flat timing of the release layouts of 1.2 (runs/33) (at most 0.30)
+     - 0.259
+     - 0.170
+     - 0.144
+     - flat timing of the 1.3 layouts (runs/34) (at most 0.30)
    * - ``clk``: largest insertion delay, flat
-     - 3.763
-     - 2.368
-     - 1.608
-     - flat timing of the release layouts of 1.2 (runs/33), at a register
-       of the top
+     - 3.910
+     - 2.429
+     - 1.607
+     - flat timing of the 1.3 layouts (runs/34), at a register of
+       ``u_slice3``
    * - ``ring_clk``: mean at the top's own registers
-     - 1.108
-     - 0.682
-     - 0.443
-     - whole sign-off of the release layouts of 1.2 (runs/33)
-   * - ``ring_clk``: skew of the top's ring port registers (18 pins)
+     - 1.078
+     - 0.671
+     - 0.444
+     - whole sign-off of the 1.3 layouts (runs/34)
+   * - ``ring_clk``: skew of the top's ring port registers (19 pins)
+     - 0.020
      - 0.014
-     - 0.008
-     - 0.006
-     - whole sign-off of the release layouts of 1.2 (runs/33)
+     - 0.011
+     - whole sign-off of the 1.3 layouts (runs/34)
 
-The slice's own views give 1.9360 ns (slow), 1.2046 ns (typical) and 0.7994
+The slice's own views give 1.7970 ns (slow), 1.1181 ns (typical) and 0.7422
 ns (fast) from its ``clk`` pin to its 243 port registers
-(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.161 ns at the
-slow corner (1.895 to 2.056 ns). From 1.1 the views measure this latency with
+(build/arq_slice/arq_slice_CORNER.latency), which spread over 0.167 ns at the
+slow corner (1.730 to 1.897 ns). From 1.1 the views measure this latency with
 a ``buf_8`` driving the clock pin, as the top's pin buffer does, where 1.0
 took an ideal edge at the pin. The slice's tree delays each leaf whose latest
 port register comes more than 0.1 ns before the latest by ``buf_2`` links.
@@ -545,28 +536,26 @@ ECO then aligns the port registers of each level on the routed and extracted
 database. It moves port registers that share a leaf with other registers to
 leaves of their own and adds delay cells chosen by their measured gain, and
 at the top it takes the slices' latency from their extracted slow view
-(runs/31). The slice's sign-off puts its port registers within 0.153 ns
-(slow), 0.109 ns (typical) and 0.099 ns (fast) of the mean of its registers.
+(runs/31). From 1.3 the top's alignment may add cells in a third round as
+well (runs/34). The slice's sign-off puts its port registers within 0.151 ns
+(slow), 0.094 ns (typical) and 0.091 ns (fast) of the mean of its registers.
 
 The first row is the flow's reading of the late arrival, and the second and
 third are the sign-off's, with its own extraction and the arrival taken
 midway between early and late. In these readings the top's port registers
-come about 0.04 ns (slow) after the mean of all its registers, where at 1.1
-they came 0.03 ns before it. The budgets count from that mean, and the skew
+come about 0.03 ns (slow) before the mean of all its registers, where at 1.2
+they came 0.04 ns after it. The budgets count from that mean, and the skew
 check passes against it.
 
-The flat skew of the port registers of both levels is 0.283 ns (slow),
-0.150 ns (typical) and 0.115 ns (fast), within the spine transfer budget of
-0.30 ns at every corner. At 1.1 it was 0.371 ns at the slow corner, a listed
-miss. The top then aligned its port registers with the slices' on placement
-estimates, which extraction moved by up to 0.12 ns, and the slice's
-clustered leaves spread its own port registers over 0.22 ns (runs/28,
-runs/31). Flat setup and hold, with the derate on clock and data paths,
-pass in both modes at all three corners (see `Timing results`_), and they
-are what the plan judges the slice boundary by. The mean latencies of the
-four slices' registers lie within 0.05 ns of each other (3.481, 3.479,
-3.493 and 3.525 ns for slices 0 to 3, flat, slow), and the top's own
-registers average 3.603 ns (build/checks/flat).
+The flat skew of the port registers of both levels is 0.259 ns (slow),
+0.170 ns (typical) and 0.144 ns (fast), within the spine transfer budget of
+0.30 ns at every corner. At 1.2 it was 0.283 ns at the slow corner. Flat
+setup and hold, with the derate on clock and data paths, pass in both modes
+at all three corners (see `Timing results`_), and they are what the plan
+judges the slice boundary by. The mean latencies of the four slices'
+registers lie within 0.1 ns of each other (3.527, 3.498, 3.568 and
+3.591 ns for slices 0 to 3, flat, slow), and the top's own registers
+average 3.361 ns (build/checks/flat).
 
 The top's Liberty views give the chip's clock tree builder these clock tree
 paths from ``clk`` at zero input slew:
@@ -578,24 +567,22 @@ paths from ``clk`` at zero input slew:
      - Minimum (ns)
      - Maximum (ns)
    * - slow
-     - 1.744
-     - 3.341
+     - 1.869
+     - 3.480
    * - typical
-     - 1.860
-     - 2.134
+     - 1.690
+     - 2.030
    * - fast
-     - 1.266
-     - 1.469
+     - 1.149
+     - 1.391
 
 We read them from the ``clk`` pin of build/handoff/arq_top_CORNER.lib of the
-release layouts of 1.2 (runs/33). Each figure is the first entry, at an
-input transition of 0 ns, of the ``cell_rise`` table of the pin's
-``min_clock_tree_path`` or ``max_clock_tree_path`` arc. The slow minimum
-still lies below the typical one, as at 1.1; we have not traced which clock
-pin gives it. Flat timing gives at most 3.763 ns at the top's registers and
-3.742 ns in a slice (slow). To keep the port budgets, the chip should
-balance its interface registers against the mean latency above, not
-against the maximum.
+1.3 layouts (runs/34). Each figure is the first entry, at an input
+transition of 0 ns, of the ``cell_rise`` table of the pin's
+``min_clock_tree_path`` or ``max_clock_tree_path`` arc. Flat timing gives at
+most 3.678 ns at the top's registers and 3.910 ns in a slice (slow). To keep
+the port budgets, the chip should balance its interface registers against
+the mean latency above, not against the maximum.
 
 Timing results
 ~~~~~~~~~~~~~~
@@ -608,43 +595,43 @@ Timing results
      - Top
      - Flat
    * - setup, func, slow
-     - +0.469
-     - +0.287 (``ack_ready`` to the enable of the gate
+     - +0.964
+     - +0.223 (``ack_ready`` to the enable of the gate
        ``u_ack_builder.g_entry[72].u_gate``)
-     - +0.209
-   * - hold, func, fast
-     - +0.110
      - +0.113
-     - +0.097
+   * - hold, func, fast
+     - +0.108
+     - +0.087
+     - +0.081
    * - worst output setup, func, slow
-     - +2.087
-     - +0.570 (``ack_data[51]``)
+     - +1.889
+     - +0.608 (``ack_data[22]``)
      -
    * - worst output hold, func, fast
-     - +0.181
-     - +0.324 (``egress_tvalid``)
+     - +0.166
+     - +0.312 (``egress_tkeep[2]``)
      -
    * - setup, shift, slow
-     - +19.863
-     - +17.391
-     - +17.346
+     - +20.631
+     - +17.103
+     - +17.090
    * - hold, shift, fast
-     - +0.110
-     - +0.113
-     - +0.097
+     - +0.108
+     - +0.087
+     - +0.081
    * - clock slew, typical (at most 0.150)
-     - 0.127
-     - 0.091
+     - 0.090
+     - 0.061
      -
 
-Slice and top are the whole sign-off of the release layouts of 1.2
-(runs/33). The flat column is the project's flat timing of the top with the
-four slices' netlists and SPEF on the same layouts (build/checks/flat), at
-the slow, typical and fast corners. At the typical corner it gives setup
-+1.714 ns and hold +0.137 ns in the functional mode. The top's worst setup
-path is the same as at 1.1 and has 0.139 ns less slack (+0.426 ns at 1.1),
-since the reroutes of the port register alignment added load in the ACK
-builder (runs/31).
+Slice and top are the whole sign-off of the 1.3 layouts (runs/34). The
+flat column is the project's flat timing of the top with the four slices'
+netlists and SPEF on the same layouts (build/checks/flat), at the slow,
+typical and fast corners. At the typical corner it gives setup
++1.629 ns and hold +0.159 ns in the functional mode. The top's worst setup
+path is the same as at 1.2 and has 0.064 ns less slack (+0.287 ns at 1.2),
+since the placement of the new netlist left a ``buf_2`` repair buffer
+driving 150 fF of the wire from the pin (runs/34).
 
 Power and IR drop
 -----------------
@@ -663,26 +650,23 @@ Liberty view carries no power.
      - Power (mW)
      - Of which
    * - each slice
-     - 4.38
-     - clock 2.00, registers 1.83, logic 0.40, SRAMs 0.15, leakage 0.006
+     - 4.19
+     - clock 1.83, registers 1.83, logic 0.38, SRAMs 0.15, leakage 0.006
    * - the top's own cells
-     - 14.92
-     - clock 7.02, registers 6.99, logic 0.91, leakage 0.006
+     - 15.32
+     - clock 7.40, registers 7.01, logic 0.91, leakage 0.006
    * - four slices, as the top adds them
-     - 17.53
-     - 4 x 4.38
+     - 16.78
+     - 4 x 4.19
    * - the whole block, for the chip
-     - 32.45
-     - 7,542 nJ over the 232.4 us run
+     - 32.10
+     - 7,460 nJ over the 232.4 us run
 
-The totals are the sign-off's record runs on the release layouts of 1.2
-(runs/33, run 2, the same layouts as its release runs). The split by group
-sorts the sign-off's own power of each instance (``power/instances.tsv`` of
-those runs) into the groups of ``make power``, run on the same layouts. At
-1.1 the block drew 30.50 mW (each slice 4.14, the top's cells 13.94), and
-release 1.0 drew 77.77 mW (runs/22). The clustered clock tree and the clock
-gates of 1.1 make most of the difference (runs/26, runs/28); the port
-register alignment of 1.2 adds clock power at both levels (runs/33).
+The totals are the sign-off's record runs on the 1.3 layouts (runs/34).
+The split by group sorts the sign-off's own power of each instance
+(``power/instances.tsv`` of those runs) into the groups of ``make power``,
+run on the same layouts. At 1.2 the block drew 32.45 mW (each slice 4.38,
+the top's cells 14.92).
 
 The run lasts 26,726 cycles at 8.696 ns. LPDUs come in at line rate, one in
 17 cycles, between 2.65 and 59.41 us. After that the bench fills the slots
@@ -700,35 +684,31 @@ sign-off's way (the slice counted four times with the activity of
      - Whole run
      - Line-rate window
    * - each slice
-     - 4.40 (clock 2.03, registers 1.82, logic 0.40, SRAMs 0.15)
-     - 7.95 (clock 2.58, registers 3.26, logic 1.34, SRAMs 0.77)
+     - 4.21 (clock 1.86, registers 1.82, logic 0.38, SRAMs 0.15)
+     - 7.72 (clock 2.41, registers 3.26, logic 1.28, SRAMs 0.77)
    * - the top's own cells
-     - 14.63 (clock 7.12, registers 6.65, logic 0.86)
-     - 18.39 (clock 7.41, registers 8.12, logic 2.86)
+     - 15.07 (clock 7.50, registers 6.70, logic 0.87)
+     - 18.93 (clock 7.78, registers 8.18, logic 2.97)
    * - the whole block
-     - 32.23
-     - 50.19
+     - 31.92
+     - 49.82
 
 Over the whole run ``make power`` reads within 2% of the sign-off (slice
-+0.4%, the top's cells -2.0%). At 1.0 the line-rate window drew 94.0 mW
-against 77.5 mW over the whole run (runs/25); at 1.2 it draws 50.2 mW,
-1.56 times the whole run's average, where 1.0's window was 1.21 times. The
-clock gates of 1.1 took more power off the idle parts of the run than off
-the window: a slice's clock tree and registers draw 3.85 mW over the run
-and 5.84 mW in the window. Plan the block's supply for the window, not the
-run's average.
++0.4%, the top's cells -1.7%). The line-rate window draws 49.8 mW, 1.56
+times the whole run's average. The clock gates of 1.1 took more power off
+the idle parts of the run than off the window: a slice's clock tree and
+registers draw 3.68 mW over the run and 5.68 mW in the window. Plan the
+block's supply for the window, not the run's average.
 
 The sign-off's SRAM share is lower than the SRAM Liberty's access energies
 give. The kit's typical Liberty of the slot SRAM gives 42.3 pJ for each write
 and 36.0 pJ for each read. In the workload run its enables are high in 3.47%
 of the cycles for writes and 3.04% to 3.47% for reads (the activity
-annotation of the slice's whole sign-off of 1.0, runs/22), which gives about
-0.30 mW for each slot SRAM where the sign-off gives 0.020 mW. Over the four
-slot SRAMs and the pointer table we derive about 1.26 mW for each slice
-against the sign-off's 0.15 mW, so the block may draw about 4.4 mW more than
-the table shows over the whole run (estimate). Releases 1.1 and 1.2 leave
-the SRAM accesses and the workload as they were, and the sign-off again
-gives 0.15 mW for each slice's SRAMs, so we have not derived this again.
+annotation of the slice's whole sign-off of the 1.3 layouts, runs/34), which
+gives about 0.30 mW for each slot SRAM where the sign-off gives 0.020 mW.
+Over the four slot SRAMs and the pointer table we derive about 1.26 mW for
+each slice against the sign-off's 0.15 mW, so the block may draw about
+4.4 mW more than the table shows over the whole run (estimate).
 
 Supply current at 1.20 V, on each of ``VDD`` and ``VSS`` (from the figures
 above; peak current was not analyzed):
@@ -740,14 +720,14 @@ above; peak current was not analyzed):
      - Whole run (sign-off)
      - Line-rate window (``make power``)
    * - each slice
-     - 3.65
-     - 6.63
+     - 3.49
+     - 6.44
    * - the top's own cells
-     - 12.44
-     - 15.33
+     - 12.77
+     - 15.77
    * - the whole block
-     - 27.05
-     - 41.83
+     - 26.75
+     - 41.52
 
 The limit of 3% static drop per rail is shared as 2% inside the slice,
 measured from its TopMetal1 pins, and 1% at the top, measured from its
@@ -763,41 +743,40 @@ block's pins comes on top.
      - ``VSS``
    * - slice
      - 2%
-     - 0.010% (0.116 mV)
-     - 0.013% (0.159 mV)
+     - 0.013% (0.160 mV)
+     - 0.014% (0.171 mV)
    * - top
      - 1%
-     - 0.021% (0.250 mV)
-     - 0.064% (0.770 mV)
+     - 0.027% (0.318 mV)
+     - 0.027% (0.322 mV)
    * - both, added
      - 3%
-     - 0.030%
-     - 0.077%
+     - 0.040%
+     - 0.041%
 
-The levels' figures are the sign-off's static analysis of the release
-layouts of 1.2 (runs/33), as a share of 1.20 V, at the whole run's power.
+The levels' figures are the sign-off's static analysis of the 1.3
+layouts (runs/34), as a share of 1.20 V, at the whole run's power.
 The sum adds the two, as the project's target check does
 (build/checks/targets). All rest on the estimated power. The top's ``VSS``
-drop is three times 1.1's 0.021%. Its worst point is one row's rail piece at
-the spine's west edge (``rebuffer1113`` to ``rebuffer1122``, x = 1,650.6 to
-1,655.9 um, y = 323 um, 0.77 mV), where the next row reads 0.28 mV. Static
-drop grows in proportion to the current, so over the line-rate window
-(1.55 times the whole run's current) the sum would be about 0.05% on
-``VDD`` and 0.12% on ``VSS`` (estimate), well within 3%.
+drop is less than half 1.2's 0.064%, and its worst point is ``_12245_`` in
+the spine (x = 1,698.3 um, y = 164.6 um, 0.322 mV). Static drop grows in
+proportion to the current, so over the line-rate window (1.55 times the
+whole run's current) the sum would be about 0.06% on each of ``VDD`` and
+``VSS`` (estimate), well within 3%.
 
 The sign-off holds every supply pin shape at the ideal voltage, and the top's
 pin shapes are the whole TopMetal2 stripes. The chip can feed those stripes
 only at the east and west edges, so the stripes' own resistance comes on
 top. We derive it from the kit's 0.0145 ohm per square for TopMetal2 (tech
 LEF). A 5.0 um stripe has 0.0029 ohm/um. Each ``VDD`` stripe carries the
-block's current over 21 stripes, 1.29 mA over the whole run and 1.99 mA
-over the line-rate window. At 1.1 (25.4 mA, a die 3,638.88 um wide) we
-derived 2.2 mV at the middle of the die, fed from both ends; the drop
-grows with the current and the die's width (3,618.24 um at 1.2). That gives
-about 2.3 mV (0.19% of 1.20 V) over the whole run and 3.6 mV (0.30%) over
-the window (estimate). ``VSS`` spreads the same current over 22 stripes and
-drops about 2.2 mV (0.19%) and 3.4 mV (0.29%). That is within the top's 1%
-share, and grows in proportion to the current.
+block's current over 21 stripes, 1.27 mA over the whole run and 1.98 mA
+over the line-rate window. The slices draw their share along their width
+and the top's cells theirs in the spine at the middle of the die. Fed from
+both ends, the drop at the middle is about 2.4 mV (0.20% of 1.20 V) over
+the whole run and 3.4 mV (0.29%) over the window (estimate). ``VSS`` spreads
+the same current over 22 stripes and drops about 2.3 mV (0.19%) and 3.3 mV
+(0.27%). That is within the top's 1% share, and grows in proportion to the
+current.
 
 Resets
 ------
@@ -965,14 +944,14 @@ no chain inverts.
      - 2,001
    * - 8
      - ``ring_clk``
-     - 94
-     - 68
-     - 366
+     - 95
+     - 69
+     - 371
 
 The counts come from the project's scan shift check, which shifted a pattern
 through every chain of both levels with no mismatch
-(build/checks/arq_top/scan). It ran on the final netlists of the release
-layouts of 1.2 (runs/33), with the chains in their leaf order, and every
+(build/checks/arq_top/scan). It ran on the final netlists of the 1.3
+layouts (runs/34), with the chains in their leaf order, and every
 gated clock ran in shift. One load takes 2,027 x 40 ns = 81.1 us.
 
 The test protocol:

@@ -683,11 +683,11 @@ DFT
 - Each chain runs through the top, then slices 0, 1, 2 and 3, and out. A
   lockup latch (``sg13g2_dllrq_1``, reset tied high) ends every segment where
   the chain leaves a partition: 9 in the top and 9 in each slice.
-- Chain lengths, traced in the 1.1 layouts by the scan shift check: 8 core
+- Chain lengths, traced in the 1.3 layouts by the scan shift check: 8 core
   chains of 2,027 cycles (2,001 for the last), each 559 flops in the top (553
   in the last), 367 in each slice (362) and the four lockup latches that
-  pass it from slice to slice, and one ring chain of 366 cycles (94 flops in
-  the top, 68 in each slice). One load takes 2,027 x 40 ns = 81 us.
+  pass it from slice to slice, and one ring chain of 371 cycles (95 flops in
+  the top, 69 in each slice). One load takes 2,027 x 40 ns = 81 us.
 - Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``, so every
   gated clock runs during shift.
 - No chain ends on the first stage of a synchronizer.
@@ -1342,8 +1342,8 @@ As built
 ~~~~~~~~
 
 The layout moved from the derived figures above where routing asked for it.
-The figures are those of the release layouts of 1.2
-(runs/33-release-1.2.rst): the 282-row outline with the SRAM column of
+The figures are those of the release layouts of 1.3
+(runs/34-release-1.3.rst): the 282-row outline with the SRAM column of
 runs/32-slice-column.rst, grouped tie cells, scan chains ordered by clock
 leaf, the slice's port register gates, the pin diodes of
 runs/30-slice-pin-antennas.rst and the final ECO's clock pin access and port
@@ -1378,7 +1378,7 @@ runs/31-port-register-alignment.rst).
      - p-well between the SRAMs' n-wells (NW.b1)
    * - Slice utilization
      - 56%
-     - 56.0% at placement (release 1.2; 55.2% at 1.1)
+     - 56.0% at placement (release 1.3, as at 1.2; 55.2% at 1.1)
      - the core counts the placement's growth of the cell area (1.07), and
        the column fits in the rows that the area takes
    * - Keep-out beside each SRAM's logic edge
@@ -1388,13 +1388,14 @@ runs/31-port-register-alignment.rst).
        floorplan on
    * - Spine rows
      - 244.80 um at 56%
-     - 320.64 um (release 1.2; 318.24 at 1.1, 347.52 at 1.0), placed at a
+     - 320.64 um (release 1.3 as at 1.2; 318.24 at 1.1, 347.52 at 1.0), placed at a
        density of 0.55
      - the top's clock tree could not be legalized beside the slices at 56%;
        at a placement density of 0.66 the spine's vertical tracks overflowed
    * - Die
      - 3,558.72 x 2,251.20 um
-     - 3,618.24 x 2,214.24 um (release 1.2; 3,638.88 x 2,231.04 at 1.1)
+     - 3,618.24 x 2,214.24 um (release 1.3 as at 1.2; 3,638.88 x 2,231.04 at
+       1.1)
      - wider spine, lower slices
    * - Lockup latches
      - in the slices
@@ -1403,36 +1404,37 @@ runs/31-port-register-alignment.rst).
        its budget by 1.4 ns
    * - Cells per slice
      - 16,000
-     - 12,725 from synthesis, 16,944 placed (release 1.2; 16,773 at 1.1)
+     - 13,035 from synthesis, 16,945 placed (release 1.3; 16,944 at 1.2)
      - the layout adds repair buffers, hold cells, tie cells, the clock tree,
        port buffers (runs/14-cell-classes.rst) and 99 pin diodes
        (runs/30-slice-pin-antennas.rst)
    * - Cells at the top
      - 12,000
-     - 10,469 from synthesis, 17,000 placed (release 1.2; 17,230 at 1.1)
+     - 10,470 from synthesis, 16,529 placed (release 1.3; 17,000 at 1.2)
      - the layout adds repair buffers, hold cells, the clock tree, a few
        antenna diodes and 36 lockup latches
    * - Cells in all
      - about 76,000
-     - 61,369 from synthesis, 84,776 placed (release 1.2; 84,322 at 1.1)
+     - 62,610 from synthesis, 84,309 placed (release 1.3; 84,776 at 1.2)
      - four slices and the top
    * - Tie cells per slice
      - about 150, eight pins each
-     - 518 (release 1.2), at most eight pins each within 40 um
+     - 525 (release 1.3), at most eight pins each within 40 um
      - the repair stage gives each tied SRAM pin a tie cell of its own, and
        the flow groups them again after it
    * - Hold delay cells per slice
      - about 210, at the SRAM inputs
-     - 89 at the SRAM inputs, 215 on other functional paths, 117 on scan
-       shift paths and 18 on paths of both modes or scan enable (release
-       1.2), besides 6 port buffers sized to delay cells
+     - 55 at the SRAM inputs, 280 on other functional paths, 171 on scan
+       shift paths and 8 on paths of both modes (release 1.3), besides 1
+       port buffer sized to a delay cell
      - the chains are stitched again after the tree, each visiting one clock
        leaf's flops together
 
 The cell counts are those of ``make cell-classes`` on these layouts
-(runs/33-release-1.2.rst). The synthesized netlists hold 5 SRAMs besides the
-slice's 12,725 cells and 4 slices besides the top's 10,469. The release
-layouts of 1.1 placed 16,773 cells per slice and 17,230 at the top, 84,322 in
+(runs/34-release-1.3.rst). The synthesized netlists hold 5 SRAMs besides the
+slice's 13,035 cells and 4 slices besides the top's 10,470. The release
+layouts of 1.2 placed 16,944 cells per slice and 17,000 at the top, 84,776
+in all (runs/33-release-1.2.rst), and those of 1.1 placed 16,773 cells per slice and 17,230 at the top, 84,322 in
 all (runs/29-release-1.1.rst). The layouts of runs/19 placed 17,571 cells per
 slice and 20,729 at the top, 91,013 in all, and those of c295ca1 19,409 and
 20,906, 98,542 in all (runs/14-cell-classes.rst).

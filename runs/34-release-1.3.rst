@@ -315,8 +315,8 @@ and 5; 1.2's from a rebuild of 63644da on this machine where named):
   into the enable of the ACK entry gate ``g_entry[72]``. The ACK builder is
   unchanged, but the placement of the new netlist left the 1.9 mm wire
   from the pin at the die's top edge to the builder's counters near its
-  bottom edge with a ``buf_2`` repair buffer in mid-die driving 155 fF
-  (0.52 ns, 0.50 ns slew), where 1.2's rebuild had a ``buf_16`` at the pin.
+  bottom edge with a ``buf_2`` repair buffer in mid-die driving 150 fF
+  (0.50 ns, 0.48 ns slew), where 1.2's rebuild had a ``buf_16`` at the pin.
   Run 1's layout read +0.152 ns; the ECO's setup sizing and alignment of
   runs 3 and 4 left +0.223 ns.
 - Top hold, +0.113 to +0.087 ns, and flat hold, +0.097 to +0.081 ns: the
@@ -461,22 +461,30 @@ counted those 233 tree cells, 2.22 mW, as logic.
      - Line-rate window
    * - slice (u_slice0's activity)
      - 4.21: clock 1.86, registers 1.82, logic 0.38, SRAMs 0.15
-     - 7.72: clock 2.42, registers 3.26, logic 1.28, SRAMs 0.77
+     - 7.72: clock 2.41, registers 3.26, logic 1.28, SRAMs 0.77
    * - top's own cells
      - 15.07: clock 7.50, registers 6.70, logic 0.87
      - 18.93: clock 7.78, registers 8.18, logic 2.97
    * - block, top + 4 x slice
-     - 31.91
-     - 49.81
+     - 31.92
+     - 49.82
 
 Against the sign-off of run 5 (slice 4.194, top's cells 15.32, block
 32.10 mW), ``make power`` reads the slice 0.4% high and the top's cells
-1.6% low. The window draws 49.8 mW (50.2 at 1.2), 41.5 mA at 1.20 V. The
+1.7% low. The window draws 49.8 mW (50.2 at 1.2), 41.5 mA at 1.20 V. The
 slice draws less than at 1.2 in its clock tree (1.86 from 2.03 mW over the
 run). The top's cells draw 0.40 mW more in the sign-off's figures (15.32
 from 14.92), all but 0.02 mW of it in the clock (7.40 from 7.02 mW): the
 alignment put 206 delay cells ahead of 149 groups, where 1.2's put 130, and
 its 213 cells draw 0.88 mW (``make power``, whole run).
+
+Strict antenna copy
+-------------------
+
+The strict copy of the kit's antenna deck of runs/23, taken from the
+repository's history (the parent of f2227bd) and run outside the checkout
+with KLayout on the merged top GDS of run 5, passed 31 of 31 rules with no
+marker in 901 s on one thread, as on the 1.2 layouts (runs/30).
 
 Pictures
 --------
