@@ -150,7 +150,7 @@ README lists it as open.
 Layout runs
 -----------
 
-Runs 1 to 6 here are runs 34 to 39 of runs/runs.rst. Each ran on one
+Runs 1 to 7 here are runs 34 to 40 of runs/runs.rst. Each ran on one
 machine with build/ a link to a folder outside the checkout.
 
 1. ``make -j3 all`` of 19acbed, which holds the three RTL mends and the
@@ -222,7 +222,7 @@ machine with build/ a link to a folder outside the checkout.
    passed (`Project checks`_). ``make power``, ``make cell-classes`` and the
    top's density run followed on the same build.
 
-6. Release run: see `Release runs`_.
+6. and 7. Release runs: see `Release runs`_.
 
 Figures
 -------
@@ -347,6 +347,8 @@ and 5; 1.2's from a rebuild of 63644da on this machine where named):
   most of the slice's growth is synthesis mapping the changed netlist
   otherwise (``a221oi`` up 124, ``a21oi`` down 80), for 0.27% more cell
   area.
+- Placed instances of the slice, 16,944 to 16,945: synthesis gives 310
+  cells more and the layout adds 309 fewer (build/arq_slice/cell_classes.txt).
 - Block antennas, worst net 182.76 to 198.54 against 200, by the new
   routes; the check passes.
 - Slice utilization at placement, 56.04 to 56.01%: within one row of 56%.
@@ -515,6 +517,20 @@ Release runs
    among them, the hand-off views were rebuilt and each read back, and the
    hand-off netlists with and without supplies were proved equal to the RTL
    at both levels.
+
+7. A clean checkout of 1893935, release 1.3, which differs from 0c6bd67 in
+   documents and in the power groups of ``make power`` (not part of the
+   release target), ran ``make -j3 release`` in the same way. It took 30.4
+   minutes and exited 0, with the same final DEF files, the same verdicts
+   and every project check passing:
+
+   .. code-block:: text
+
+      SIGNOFF PASS arq_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS arq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+   A local CI run of 7a6c73c (``.ci/run`` from a fresh clone with an empty
+   HOME), whose code and flow are those of 1893935, passed in 6 min 47 s.
 
 The final DEF files of both levels (SHA-256, first 16 digits): slice
 ``d5ec58129a5105da``, top ``ef244aca0dfcc09a``.

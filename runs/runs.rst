@@ -462,6 +462,17 @@ global router's, DRC the detailed router's markers. Area is the slice's core and
      - 0
      - 1,704,342 / 8,011,652
      - `release 1.3 <34-release-1.3.rst>`_
+   * - 40
+     - 1893935
+     - both
+     - release 1.3: clean-checkout ``make release`` (SIGNOFF PASS both, every project check passing)
+     - +0.964 / +0.223
+     - 0
+     - +0.108 / +0.087
+     - none
+     - 0
+     - 1,704,342 / 8,011,652
+     - `release 1.3 <34-release-1.3.rst>`_
 
 The layouts of runs 11 and 12 are sorted by cell class, stage by stage, in
 `cell classes <14-cell-classes.rst>`_.
@@ -519,6 +530,6 @@ SRAM column at 56% in `slice column <32-slice-column.rst>`_, and runs 28 to
 33, the release of 1.2 with its record, density and power, in
 `release 1.2 <33-release-1.2.rst>`_.
 
-Runs 34 to 39, the release of 1.3 with its three RTL mends, the ECO's setup
+Runs 34 to 40, the release of 1.3 with its three RTL mends, the ECO's setup
 sizing and third alignment round, its record, density and power, are
 recorded in `release 1.3 <34-release-1.3.rst>`_.
